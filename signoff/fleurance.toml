@@ -1,4 +1,5 @@
-include = ["signoff/fleurance.limits.toml", "signoff/power-$revision.toml"]
+include = ["signoff/fleurance.limits.toml", "signoff/fleurance-$revision.limits.toml",
+           "signoff/power-$revision.toml"]
 name = "fleurance-$revision"
 design = "design.json"
 related_clocks = [["clk_core", "cfg_clk"]]
