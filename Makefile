@@ -243,7 +243,7 @@ signoff-function:
 
 # Continuous integration
 # Every check runs even after one has failed, and the last line counts them.
-CI_CHECKS := signoff-function synth layout equiv early floorplan-check xcheck scan-shift
+CI_CHECKS := signoff-function bench-lanes16 synth layout equiv early floorplan-check xcheck scan-shift
 
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \
@@ -260,3 +260,4 @@ ci:
 	test $$failed -eq 0
 
 include checks/checks.mk
+include checks/lanes16.mk
