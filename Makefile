@@ -22,7 +22,7 @@ SYNTH_DIR := build/synth
 LAYOUT_DIR := build/$(REVISION)
 
 .DELETE_ON_ERROR:
-.PHONY: all lint synth layout routed views picture signoff signoff-run signoff-revision clock-check utilization-check topmetal2-check pin-compare equiv-final equiv equiv-synth early floorplan-check signoff-function ci FORCE
+.PHONY: all lint synth layout routed views picture path-report signoff signoff-run signoff-revision clock-check utilization-check topmetal2-check pin-compare equiv-final equiv equiv-synth early floorplan-check signoff-function ci FORCE
 
 all: layout
 
@@ -87,7 +87,7 @@ SCRIPT_8_eco := flow/eco.tcl
 SCRIPT_9_final := flow/finish.tcl
 LAYOUT_START_base := $(SYNTH_DIR)/fleurance.v
 LAYOUT_START_shrink := build/base/fleurance_scan.v
-LAYOUT_SHARED := flow/settings.tcl flow/netlist.tcl flow/regions.tcl \
+LAYOUT_SHARED := flow/settings.tcl flow/netlist.tcl flow/regions.tcl flow/spares.tcl \
     constraints/func.sdc constraints/shift.sdc
 LAYOUT_STAGES := $(STAGES_$(REVISION))
 LATE_SHARED := flow/scenes.tcl tools/hooks/cts.tcl
@@ -187,6 +187,20 @@ utilization-check: $(ROUTED)
 	UTILIZATION_STAGE=placed REVISION=$(REVISION) $(PNR) checks/utilization.tcl
 	UTILIZATION_STAGE=routed REVISION=$(REVISION) $(PNR) checks/utilization.tcl
 
+# Worst paths and the worst endpoint of each class, for the run records
+PATH_REPORTS := setup-func-slow hold-shift-fast hold-func-fast
+
+path-report: $(foreach report,$(PATH_REPORTS),$(LAYOUT_DIR)/reports/paths-$(report).txt)
+
+$(LAYOUT_DIR)/reports/paths-%.txt: $(ROUTED) $(VIEWS)/fleurance_slow.lib $(VIEWS)/fleurance_fast.lib flow/path_report.tcl
+	@mkdir -p $(@D)
+	@echo "path report: $* of the $(REVISION) revision"
+	@set -- $(subst -, ,$*); CHECK=$$1 MODE=$$2 CORNER=$$3 REVISION=$(REVISION) \
+	    $(PNR) flow/path_report.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log >&2; echo "path report: $* failed" >&2; exit 1; }
+	@sed -n '/^Startpoint:/,$$p' $@.log > $@
+	@grep -A6 '^class ' $@
+
 topmetal2-check: $(GDS)
 	$(KLAYOUT) -r checks/topmetal2_check.py -rd gds_file=$(GDS)
 
@@ -206,7 +220,7 @@ signoff-run: views signoff/power-$(REVISION).toml
 signoff/power-$(REVISION).toml: $(ROUTED) signoff/power_sources.py
 	python3 signoff/power_sources.py $(LAYOUT_DIR)/9_final.def $@
 
-SIGNOFF_SCRIPTS := clock-check utilization-check topmetal2-check equiv-final scan-shift-final xcheck-final
+SIGNOFF_SCRIPTS := clock-check utilization-check topmetal2-check equiv-final scan-shift-final xcheck-final path-report
 
 signoff-revision:
 	@passed=0; failed=0; \

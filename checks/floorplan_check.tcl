@@ -4,6 +4,7 @@ set flow_dir [file join [file dirname [file dirname [file normalize [info script
 source $flow_dir/settings.tcl
 source $flow_dir/netlist.tcl
 source $flow_dir/regions.tcl
+source $flow_dir/spares.tcl
 
 set placed_def $build_dir/5_placed.def
 if {[info exists ::env(PLACED_DEF)]} {
@@ -300,6 +301,83 @@ proc run_checks {} {
 
   # Trace the scan chains
   check_chains
+
+  # Check the spare groups
+  check_spares
+}
+
+# Check the spare groups
+# Every group is whole, lies within its region's reach, and has each input
+# on a tie cell, so that no chain, clock or repair has taken a spare.
+proc check_spares {} {
+  global block
+  set spread_limit 100.0
+  set expected [dict create \
+    band [expr {$::spare_band_columns * $::spare_band_rows}] \
+    spine [expr {$::spare_spine_columns * $::spare_spine_rows}] \
+    channel_a [expr {2 * $::spare_channel_columns}] \
+    channel_b [expr {2 * $::spare_channel_columns}] \
+    foot 2 cfg 2]
+  set groups [dict create]
+  set problems {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_([a-z_]+)_\d+)_(\w+)$} [$inst getName] -> group region suffix]} {
+      continue
+    }
+    if {![dict exists $expected $region]} {
+      lappend problems "[$inst getName] is in no known region"
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend groups $group [list $suffix [$box xMin] [$box yMin]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [[[$other getInst] getMaster] getName]
+          }
+        }
+      }
+      if {$driver ni {sg13g2_tielo sg13g2_tiehi}} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+      }
+    }
+  }
+  set cells [expr {[llength $::spare_cells] / 2}]
+  set counts [dict create]
+  dict for {group members} $groups {
+    regexp {^spare_([a-z_]+)_\d+$} $group -> region
+    dict incr counts $region
+    set kinds [lsort -unique [lmap member $members {lindex $member 0}]]
+    set logic [lmap kind $kinds {if {[string match tie* $kind]} continue; set kind}]
+    if {[llength $logic] != $cells} {
+      lappend problems "$group holds [llength $logic] of $cells cells"
+    }
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set spread [microns [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+    if {$spread > $spread_limit} {
+      lappend problems [format "%s spreads over %.1f um" $group $spread]
+    }
+  }
+  set ok [expr {$problems eq {}}]
+  dict for {region count} $expected {
+    set found [expr {[dict exists $counts $region] ? [dict get $counts $region] : 0}]
+    if {$found != $count} {
+      set ok 0
+      lappend problems "$region has $found of $count groups"
+    }
+  }
+  judge spare_groups $ok "[dict size $groups] groups of $cells cells, inputs tied [lrange $problems 0 2]"
 }
 
 # Find the port behind buffers
@@ -414,6 +492,9 @@ proc check_chains {} {
   set plain_flops {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[$master findMTerm SCD] ne "NULL"} {
       incr scan_flops
     } elseif {[string match sg13g2_df* [$master getName]]} {
@@ -483,7 +564,7 @@ proc check_chains {} {
   # Check the scan enable tree
   set enables 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCE] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SCE] ne "NULL" && ![string match spare_* [$inst getName]]} {
       incr enables
     }
   }

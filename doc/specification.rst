@@ -924,6 +924,100 @@ the spine instead, so the band holds less than the estimate and the spine far
 more. The channels hold only the fenced bank registers, their hold cells and
 repair buffers.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare groups let a late fix be made in metal alone. The placement stage adds
+them after global placement and after the scan chains are stitched, so they
+are in no chain and take no part in the placer's spreading. Both revisions get
+the same groups. Each group has the following cells, in two rows of about
+33 um and 43 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Inputs tied to
+   * - Two NAND2 (``nand2_0``, ``nand2_1``)
+     - ``sg13g2_nand2_2``
+     - 0
+   * - Two NOR2 (``nor2_0``, ``nor2_1``)
+     - ``sg13g2_nor2_2``
+     - 0
+   * - Two inverters (``inv_0``, ``inv_1``)
+     - ``sg13g2_inv_2``
+     - 0
+   * - One 2:1 multiplexer (``mux2_0``)
+     - ``sg13g2_mux2_1``
+     - 0
+   * - Two buffers (``buf_0``, ``buf_1``)
+     - ``sg13g2_buf_2``
+     - 0
+   * - Two scan flip-flops (``flop_0``, ``flop_1``)
+     - ``sg13g2_sdfrbpq_1``
+     - 0, except ``RESET_B`` at 1
+   * - One clock gate with test enable (``gate_0``)
+     - ``sg13g2_slgcp_1``
+     - 0
+   * - Tie cells (``tielo_0`` to ``tielo_3``, ``tiehi_0``)
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - At most eight inputs each, the Liberty fanout limit
+
+Every cell is named ``spare_REGION_NN_CELL``, for example
+``spare_band_05_mux2_0``, and the tie nets ``spare_REGION_NN_tieloK_net``. The
+gates and tie cells are ``dont_touch``, so that repair leaves them alone. The
+flip-flops and the clock gate are not, because the tree builder stops on a
+``dont_touch`` register. Their clock pins are tied low, so they get no tree,
+and the sign-off's clock, constrained-endpoint and structure checks accept them
+(the sign-off run with spare cells that followed run r06).
+
+The groups follow the area that each region gives. The band and the spine
+hold about 97% of the logic at a placed density near 58%, and the channels
+hold only the bank registers at about 20% (see `Placed density`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Placement
+     - Farthest logic from a group
+   * - South band
+     - 16
+     - A grid of 8 by 2, at a pitch of 270 um by 210 um
+     - 171 um
+   * - Spine
+     - 8
+     - A grid of 2 by 4, at a pitch of 295 um by 232 um (base)
+     - 188 um
+   * - Foot of the spine
+     - 2
+     - 20 um above the band, 60 um either side of the core's centre, beside
+       the writer's and the drain's selection
+     - Within the spine's grid
+   * - ``cfg_regs``
+     - 2
+     - 60 um either side of the centre of ``cfg_regs``
+     - Within the spine's grid
+   * - Channel A, channel B
+     - 4 each
+     - Two in each half channel, at a quarter and three quarters of its width
+     - 212 um
+   * - Total
+     - 36
+     - 
+     - 
+
+The band's 16 groups take 0.9% of its cell area and the spine's 12 take 1.1%.
+A group takes 288 um2 with its ties, so the 36 groups take 10,386 um2 in 612
+cells, 1.2% of the scan netlist's 865,462 um2. Utilization is still the scan
+netlist's standard-cell area over the core less the macros (43.67% in the base
+revision and 47.81% in the shrink), and the spare cells stand beside it. The
+floorplan check counts the groups in each region, checks that every group is
+whole and within 100 um, and that every input of a spare cell is driven by a
+tie cell.
+
 Pins and layers
 ~~~~~~~~~~~~~~~
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 if {$revision eq "base"} {
   load_stage 4_scan
 } else {
@@ -21,6 +22,11 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 # Place globally
 global_placement -density $place_density -timing_driven
 save_stage 5_1_global
+
+# Add the spare groups
+# They come after stitching, so no chain reaches them, and after global
+# placement, so that they take no part in its spreading.
+add_spare_groups $block
 
 # Buffer the ports
 # Every switching port gets a buffer of its own, so that the outside load
@@ -65,6 +71,7 @@ puts [format "placed setup: worst slack %.3f ns, total negative slack %.3f ns, g
 
 # Report utilization and the regions
 report_utilization $block $scan_netlist
+report_spare_cells $block
 report_region_density $block
 
 # Estimate routing congestion

@@ -151,6 +151,21 @@ set congestion_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set wns_goal_ns -0.36
 
+# Spare groups
+# A grid of 8 by 2 in the band and 2 by 4 in the spine, two groups in each
+# half channel, and two each at the foot of the spine and beside cfg_regs.
+# This is about 1% of the band's and the spine's cell area, and leaves no
+# logic more than about 210 um from a group (see the specification, section
+# Spare cells).
+set spare_band_columns 8
+set spare_band_rows 2
+set spare_spine_columns 2
+set spare_spine_rows 4
+set spare_channel_columns 2
+set spare_pair_offset_um 60.0
+set spare_foot_height_um 20.0
+set spare_cfg_module registers.
+
 # Stage databases
 proc save_stage {name} {
   file mkdir $::build_dir
