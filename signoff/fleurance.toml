@@ -56,9 +56,3 @@ what = "unread_input"
 names = ["desc_data[0]", "desc_data[1]", "desc_data[2]", "desc_data[3]",
          "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "descriptor bits 3:0 are reserved in both channel types, and the registers ignore address bits 1:0"
-
-# Design rules
-# The release deck leaves out the kit's extra rules above 10,000 cells, and
-# the sign-off runs use the same set.
-[decks]
-extra_rules = false
