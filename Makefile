@@ -22,7 +22,7 @@ SYNTH_DIR := build/synth
 LAYOUT_DIR := build/$(REVISION)
 
 .DELETE_ON_ERROR:
-.PHONY: all lint synth layout routed views picture path-report signoff signoff-run signoff-revision clock-check utilization-check topmetal2-check pin-compare equiv-final equiv equiv-synth early floorplan-check signoff-function ci FORCE
+.PHONY: all lint synth layout routed views handoff handoff-install picture path-report signoff signoff-run signoff-revision clock-check utilization-check topmetal2-check pin-compare equiv-final equiv equiv-synth early floorplan-check signoff-function ci FORCE
 
 all: layout
 
@@ -140,6 +140,26 @@ $(GDS): $(ROUTED) flow/gds_merge.py
 
 routed: $(ROUTED)
 
+# Committed hand-off views
+# make handoff writes each view with its title under build/REVISION/handoff,
+# and make handoff-install copies them to handoff/REVISION for a release. The
+# sign-off's rebuilt check compares the two.
+HANDOFF_VIEWS := fleurance.lef fleurance_slow.lib fleurance_typical.lib fleurance_fast.lib fleurance_pins.txt
+HANDOFF_BUILT := $(LAYOUT_DIR)/handoff
+
+$(VIEWS)/fleurance.lef $(VIEWS)/fleurance_pins.txt: $(ROUTED)
+	@test -s $@ || { echo "views: the final stage wrote no $@" >&2; exit 1; }
+
+$(HANDOFF_BUILT)/%: $(VIEWS)/% flow/handoff.tcl
+	@mkdir -p $(@D)
+	@tclsh flow/handoff.tcl $(REVISION) $< $@
+
+handoff: $(addprefix $(HANDOFF_BUILT)/,$(HANDOFF_VIEWS))
+
+handoff-install: handoff
+	@mkdir -p handoff/$(REVISION)
+	cp $(addprefix $(HANDOFF_BUILT)/,$(HANDOFF_VIEWS)) handoff/$(REVISION)/
+
 # Small picture of the routed layout for the README
 picture: $(ROUTED) flow/picture.tcl
 	REVISION=$(REVISION) STAGE=9_final WIDTH=720 IMAGE=doc/layout_$(REVISION).png $(OPENROAD) flow/picture.tcl
@@ -213,7 +233,7 @@ pin-compare:
 # The command empties its folder on every run; --only runs go to their own.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
-signoff-run: views signoff/power-$(REVISION).toml
+signoff-run: views handoff signoff/power-$(REVISION).toml
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Feed points of the IR analysis, from the routed supply straps

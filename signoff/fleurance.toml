@@ -12,6 +12,13 @@ synth = "build/synth/fleurance.v"
 def = "build/$revision/9_final.def"
 gds = "build/$revision/fleurance.gds"
 
+# Hand-off views
+# The committed LEF, Liberty and pin list of each revision must equal the ones
+# that the run has just built.
+[[rebuilt]]
+committed = "handoff/$revision/*"
+built = "build/$revision/handoff/*"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
