@@ -22,7 +22,7 @@ SYNTH_DIR := build/synth
 LAYOUT_DIR := build/$(REVISION)
 
 .DELETE_ON_ERROR:
-.PHONY: all lint synth layout routed views handoff handoff-install picture path-report signoff signoff-run signoff-revision clock-check utilization-check topmetal2-check pin-compare equiv-final equiv equiv-synth early floorplan-check signoff-function ci FORCE
+.PHONY: all lint synth layout routed views handoff handoff-install picture path-report signoff signoff-run signoff-full-deck signoff-revision clock-check utilization-check topmetal2-check pin-compare equiv-final equiv equiv-synth early floorplan-check signoff-function ci FORCE
 
 all: layout
 
@@ -235,6 +235,12 @@ pin-compare:
 # the main figures.
 signoff-run: views handoff signoff/power-$(REVISION).toml
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# Full design rule deck of one revision
+# The kit's extra rules run on one core and take about half an hour, so the
+# everyday runs leave them out as the release does.
+signoff-full-deck: $(GDS)
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -D deck=full -j $(SIGNOFF_CORES) --only drc --out build/signoff/full-deck-$(REVISION)
 
 # Feed points of the IR analysis, from the routed supply straps
 signoff/power-$(REVISION).toml: $(ROUTED) signoff/power_sources.py

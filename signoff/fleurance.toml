@@ -1,11 +1,12 @@
 include = ["signoff/fleurance.limits.toml", "signoff/fleurance-$revision.limits.toml",
-           "signoff/power-$revision.toml"]
+           "signoff/power-$revision.toml", "signoff/decks-$deck.toml"]
 name = "fleurance-$revision"
 design = "design.json"
 related_clocks = [["clk_core", "cfg_clk"]]
 
 [vars]
 revision = "base"
+deck = "release"
 
 [files]
 synth = "build/synth/fleurance.v"
