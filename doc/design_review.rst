@@ -1,17 +1,17 @@
 Fleurance-DCA design review
 ===========================
 
-Before any design work, the plan of Fleurance-DCA was reviewed twice by
-reviewers who had no part in it. They worked concrete cases through the plan
-and reported only faults that they could show. The table keeps each finding
-with its failing case, its severity, the fix that the plan or the interface now
-carries, and the test or run that covers it. Rows R1 to R10 come from the first
-review, and rows S1 to S4 from the second, which looked at the outcomes seen at
-the ports. Rows T1 to T11 are faults that the team found itself while working
-out the plan's figures and building the block. Where no fix was needed, the
-row says why.
+This document lists the faults found in the plan of Fleurance-DCA and in the
+block built from it, with the fix taken for each. Every row gives a failing
+case, its severity, the fix that the plan or the interface now carries, and the
+test or run that covers it. Rows R1 to R10 were found in the plan before the
+design work started, and rows S1 to S4 in the outcomes that the plan gave at
+the ports. Rows T1 to T11 were found while the plan's figures were worked out
+and the block was built. Where no fix was needed, the row says why.
 
-A bench run is named by its ``+test=`` argument. ``runs/`` holds the records
+A bench run is named by its plusargs, as the sign-off command names it
+(``test=traffic,seed=1``), and the table quotes the bench message that fails
+when the fix is taken out. ``runs/`` holds the records
 of the layout runs, and CI names the checks made on every landing. The sections
 named in the table are those of Fleurance-DCA interface.
 
@@ -34,9 +34,11 @@ named in the table are those of Fleurance-DCA interface.
      - The sweep holds. A block's last channel waits for the block buffer, and
        block b of a cell waits until the drain has read block b of the cell
        before. A cell takes max((2,560/L)·n, 640) cycles.
-     - ``+test=random`` (8 then 1, 1 then 8 and random n, with and without
-       back-pressure, each cell's cycle count checked against the formula),
-       ``+test=workload``
+     - ``test=traffic,seed=1`` and ``test=traffic,seed=2`` (8 then 1, 1 then
+       8 and random n, with and without back-pressure): "cell ... beat ...
+       chip ... is ..., expected ..." for the lost words and "cell ... of ...
+       channels took ... cycles, bound ..." for the cell time.
+       ``test=workload``: "workload takes ... of the nominal cycles"
    * - R2
      - A cell whose only descriptor is of the empty type, or whose channels
        are all dropped, produced no block. The drain waited for chip 0 and the
@@ -44,8 +46,10 @@ named in the table are those of Fleurance-DCA interface.
      - high
      - Such a cell is swept as blocks of zeros, written without an accumulator
        cycle, and still meets the 12 + n bound.
-     - ``+test=empty`` (cells 0 and 1 back to back, cell 47),
-       ``+test=latency`` at n = 0
+     - ``test=errors`` (empty cells 0 and 1 back to back, cell 47, an empty
+       descriptor among channels): "still busy after ... cycles" and the
+       watchdog. ``test=latency`` at n = 0: "cell 0 of 0 channels starts ...
+       cycles after its last descriptor"
    * - R3
      - The throughput goal allowed 3% over 30,720 cycles (31,642), above a
        third of the slot (31,111). A design with a 10-cycle turnaround per cell
@@ -53,8 +57,8 @@ named in the table are those of Fleurance-DCA interface.
      - medium
      - The locked goal holds slot_cycles × lanes / 983,040 to 1.012 and
        slot_cycles to 93,333.
-     - ``+test=workload`` (``FIGURE slot_cycles`` and ``FIGURE lanes``,
-       judged by the goals)
+     - ``test=workload`` (``FIGURE slot_cycles`` and ``FIGURE lanes``,
+       judged by the goals, and "workload takes ... above 1.012")
    * - R4
      - ``rst_cfg_n`` alone, asserted 0.2 ns before a ``clk_core`` edge,
        changed CTRL inside the setup window of the core flop that takes the
@@ -65,10 +69,13 @@ named in the table are those of Fleurance-DCA interface.
        three-stage ``reset_sync``. The domain's readies fall before its flops
        are reset, and test mode bypasses the synchronizer. The minimum lengths
        include the synchronizer.
-     - ``+test=resets`` (each reset alone and together at its minimum length,
-       in every cycle of a transfer and of a crossing between the clocks, with
-       every accepted descriptor and AXI write counted), recovery and removal
-       in sign-off
+     - ``test=reset_core,seed=3``, ``test=reset_cfg,seed=4`` and
+       ``test=reset_both,seed=5`` (each reset alone and together at its
+       minimum length, at every offset from -8 to 8 cycles of a CTRL write and
+       of a counter clear, and in traffic): "desc_ready is ... while the core
+       reset holds it low", "an AXI ready is high while the cfg reset holds
+       them low", "descriptor accounting does not balance" and "AXI
+       accounting does not balance". Recovery and removal in sign-off
    * - R5
      - A 17th descriptor carrying the last bit was dropped and never closed
        its cell, so the block stalled until the strobe. The same held for a
@@ -78,8 +85,9 @@ named in the table are those of Fleurance-DCA interface.
      - The last bit closes the cell even when its descriptor is dropped. A
        descriptor for another cell closes the open cell and is counted. The
        slot strobe closes any open cell.
-     - ``+test=errors`` (17 channels, a bad last descriptor, a missing last
-       descriptor, each followed by normal cells)
+     - ``test=errors`` (17 channels, a bad last descriptor, a missing last
+       descriptor, each followed by normal cells): "ERR_DESC reads ...,
+       expected ..." and "cell ... starts, expected cell ..."
    * - R6
      - A counter clear from ``cfg_clk`` stayed high for two ``clk_core``
        cycles, so an error counted in the second cycle was lost.
@@ -88,8 +96,11 @@ named in the table are those of Fleurance-DCA interface.
      - The core makes a one-cycle clear from the edge of the request, and an
        increment in that cycle leaves 1. Only ``rst_core_n`` clears the
        counters.
-     - ``+test=registers`` (clear at an increment and one cycle before it),
-       ``+test=resets`` (counters read after each reset alone)
+     - ``test=registers`` (clear swept across one and two increments): "the
+       clear meets the increment at offset ..., expected -1" and "clear at
+       offset ... with two increments reads ...". ``test=reset_cfg,seed=4``
+       (counters read after ``rst_cfg_n`` alone): "reset round ...: ERR_DESC
+       reads ..."
    * - R7
      - Once the chains were stitched, ``scan_out`` was driven by the chain
        tails while the RTL tied it low, so the flow's netlist was not
@@ -143,7 +154,10 @@ named in the table are those of Fleurance-DCA interface.
        accepted at the strobe's edge belongs to the new slot, and a slot's
        descriptors come only after its strobe (section Opening and closing a
        cell).
-     - ``+test=strobe``
+     - ``test=errors`` (a strobe inside a cell, during a sweep, before another
+       cell, and at the edge of a descriptor): "ERR_DESC reads ..., expected
+       ...", "cell ... starts, expected cell ..." and "descriptor taken at
+       ..., not with the strobe at ..."
    * - S2
      - Stopping the core left accepted descriptors with no defined fate, so
        grants from an old slot could be sent later.
@@ -152,7 +166,11 @@ named in the table are those of Fleurance-DCA interface.
        open and waiting cells. While stopped it accepts and drops descriptors
        without counting them, and it starts again at the next strobe
        (section Stopping and starting).
-     - ``+test=stop``
+     - ``test=stop`` (a stop with cells queued, a last descriptor at every
+       offset from -6 to 8 cycles of the stop, idle and behind a long cell):
+       "stop: last descriptor at offset ... of the CTRL write, ... cells sent,
+       expected ...", "cell ... sent, but its sweep starts at edge ... after
+       the stop" and "STATUS reads ..."
    * - S3
      - A ``cfg_clk`` reset lost AXI accesses already accepted, and the master
        then waited for a response forever.
@@ -160,8 +178,11 @@ named in the table are those of Fleurance-DCA interface.
      - The readies fall first and the registers are reset four ``cfg_clk``
        cycles later. An accepted access gets its response if the master takes
        it within three cycles (section Resets).
-     - ``+test=resets`` (response taken after 0 to 3 cycles and later),
-       ``+test=registers``
+     - ``test=reset_cfg,seed=4`` and ``test=reset_both,seed=5`` (response
+       taken after 0 to 5 cycles): "response withdrawn at delay ..., offset
+       ..." and "write response withdrawn although taken within three
+       cycles". ``test=registers``: "second write accepted while the first
+       response waits"
    * - S4
      - It was open whether a disabled or invalid cell sends beats. A
        descriptor for cell 50 with the last bit would close a cell and send
@@ -171,8 +192,11 @@ named in the table are those of Fleurance-DCA interface.
        cell sends nothing, with CELL_ENABLE sampled when the descriptor is
        taken. A descriptor for cell 48 to 63 is counted and dropped, and it
        neither opens nor closes a cell (section Checks).
-     - ``+test=errors`` (cells 48 and 63, with and without the last bit),
-       ``+test=registers`` (CELL_ENABLE written around a descriptor)
+     - ``test=errors`` (cells 48, 55 and 63, with and without the last bit,
+       and a disabled cell): "cells 48 to 63: ERR_DESC reads ..." and "cell
+       ... starts, none expected". ``test=registers`` (CELL_ENABLE written at
+       offsets -3 to 3 cycles of a descriptor): "descriptor at offset ... of a
+       CELL_ENABLE write, ... cells sent, expected ..."
    * - T1
      - The plan's estimate put 0.728 mm2 of logic into the south band. In the
        shrink, a band of 420 um (111 rows) would have been 83% full.
@@ -191,8 +215,9 @@ named in the table are those of Fleurance-DCA interface.
      - None used. Each crossbar is one cycle, budgeted at about 2.6 ns of the
        6.93 ns, and the first beat is accepted at edge 11 + n.
      - Run r03 and the sign-off run that followed it (setup slack +0.951 ns
-       at slow, crossbars included), unit runs of the latency for n from 0
-       to 16
+       at slow, crossbars included), ``test=latency`` for n from 0 to 16:
+       "cell ... of ... channels starts ... cycles after its last descriptor,
+       bound ..."
    * - T3
      - A bank input register next to its macro gives about 0.3 ns of hold
        against the macro's 1.05 ns on ``A_DIN`` at slow. After the clock tree

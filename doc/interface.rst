@@ -107,6 +107,17 @@ The rising edges of ``cfg_clk`` coincide with every second rising edge of
 clocks, and no signal between them has a synchronizer. In scan shift both clock
 ports carry the 50 MHz scan clock.
 
+Count the ``clk_core`` edges from the one that coincides with the ``cfg_clk``
+edge at which a write handshake completes (edge 0). The register holds the new
+value from edge 0 on, and the core first acts on it at edge 1: a rule that
+samples the register at edge 0 still sees the old value, and every rule that
+samples it at edge 1 or later sees the new one. The same holds for a register
+returned to its reset value by ``rst_cfg_n``, counted from the ``cfg_clk`` edge
+at which the registers are reset. Because the register drives the core
+directly, this is the only outcome. With a two-flop synchronizer between
+asynchronous clocks the core would act at edge N or N + 1, but the block has
+neither.
+
 Resets
 ------
 
@@ -239,9 +250,33 @@ Checks
    * - Any descriptor while the core is stopped
      - Accepted and dropped, not counted
 
-CELL_ENABLE is sampled when the descriptor is taken from the intake register,
-one cycle after it is accepted. A descriptor is counted at most once, in the
-first counter that the table names for it.
+CELL_ENABLE is sampled when the descriptor is taken from the intake register.
+A descriptor accepted at edge A is taken at edge A + 1 unless the intake is
+held, so a CELL_ENABLE write completed at edge A or earlier applies to it and a
+later one does not. A descriptor is counted at most once, in the first counter
+that the table names for it, and the count is seen one edge after the take.
+
+The intake holds two accepted descriptors at most. Outside reset,
+``desc_ready`` is high at an edge exactly when no more than one accepted
+descriptor is still waiting to be taken, so a descriptor is always taken before
+the edge at which the second descriptor after it is accepted.
+
+The intake holds a descriptor for these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Take edge
+   * - Intake free
+     - The edge after acceptance
+   * - A descriptor for another cell while a cell is open
+     - One edge later, because the open cell is closed first
+   * - A slot strobe that closes a cell, or meets a stopped core
+     - One edge later for the next descriptor
+   * - A descriptor that opens a cell while two closed cells hold both channel
+       table pages (one swept, one waiting)
+     - Two edges after the final item of the sweep, when that page is free
 
 Stopping and starting
 ~~~~~~~~~~~~~~~~~~~~~
@@ -252,6 +287,23 @@ reset. When it stops, the cell being swept is finished and sent, and the open
 cell and any closed cell waiting to be swept are discarded. While it is
 stopped, descriptors are accepted and dropped, so that the scheduler is never
 blocked. Cells from before the stop are therefore never sent later.
+
+The edges are exact. For a strobe sampled at edge P, the core is active after
+edge P + 1 if CTRL.enable was written to 1 at edge P or earlier. For a write of
+CTRL.enable to 0 at edge E, the core is no longer active after edge E + 1:
+
+* A cell whose sweep starts at edge E + 1 or earlier is sent whole.
+* A cell whose sweep would start at edge E + 2 or later is discarded, and so is
+  a cell that closes at edge E + 1.
+* A descriptor taken at edge E + 1 or earlier is handled and counted as usual.
+  One taken at edge E + 2 or later is dropped without counting.
+* The cell still open at edge E + 2 is discarded.
+
+A cell's sweep starts at the edge after the edge that closes it (two edges
+after its last descriptor is accepted, when nothing holds the intake). When
+another cell's sweep is running, it starts instead at the edge of that sweep's
+final item. CTRL.shift and the antenna enables are sampled at the sweep start,
+so a cell takes the values of writes completed at least one edge before it.
 
 Channel coding
 --------------
@@ -347,7 +399,7 @@ With L lanes (LANES, read from ID), a cell of n channels takes
 ``max((2,560 / L) * n, 640)`` cycles, and cells follow one another with no more
 than a few cycles between them. At L = 32, 48 cells of 8 channels after a slot
 strobe are sent within 1.012 times 48 * 640 = 30,720 cycles, counted from the
-strobe to the last beat.
+strobe to the last beat. At L = 16 the same ratio applies to 61,440 cycles.
 
 Registers
 ---------
@@ -431,9 +483,15 @@ Where requests meet
      - Both are served. The read returns the value from before the write
    * - CTRL or CELL_ENABLE written while a cell is swept
      - The cell keeps the shift and antenna enables of its start. A new
-       CELL_ENABLE applies to descriptors taken after the write
+       CELL_ENABLE applies to descriptors taken at the edge after the write
+       or later
    * - CTRL.enable cleared during a sweep
-     - The cell being swept is finished and sent. The rest is discarded
+     - The cell being swept is finished and sent. The rest is discarded, as
+       counted under `Stopping and starting`_
+   * - Slot strobe while the core is active and busy
+     - Sampled at edge P, the strobe is counted in ERR_OVERRUN if a cell is
+       open, closed or being swept after edge P, or if a cell's last beat is
+       accepted at edge P or later
    * - Slot strobe during a sweep
      - The sweep goes on. An open cell is closed, and ERR_OVERRUN counts the
        strobe
@@ -444,6 +502,69 @@ Where requests meet
        beat follows it
    * - Both resets together
      - Each domain behaves as after its own reset
+
+What the testbench accepts
+--------------------------
+
+The testbench sees only the ports, so it checks the rules above exactly
+wherever the ports fix the edges involved. The sweep start of a cell that
+waits behind another cell's sweep, and the take edge of a descriptor that
+waits for a channel table page, are not seen at any port. For them the
+testbench keeps bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Earliest edge
+     - Latest edge
+   * - Sweep start
+     - The edge after the close, and the earliest final item of the last sweep
+       before that surely ran. A cell that met a stop counts as swept only
+       once its first beat is seen
+     - The edge after the close, or the last beat of the cell before less 9
+   * - Final item of a sweep of n channels, B = 2,560/L blocks
+     - Start + n + (B − 1) × max(n, 3), or start + 1 + 2(B − 1) for an empty
+       cell
+     - Last beat of the cell less 9
+   * - Take of a descriptor that waits for a page
+     - Two edges after the earliest final item that frees a page
+     - Two edges after the latest one, and no later than the edge before the
+       second descriptor after it is accepted
+
+Where a rule's edge (a stop, a CTRL or CELL_ENABLE write, a counter clear)
+falls outside the bounds, the outcome is exact. Where it falls inside them,
+the testbench accepts both outcomes of that one rule and no other: either CTRL
+value for the cell, the cell sent or discarded, the descriptor counted or
+not. Where the rule is the core's active state or a CELL_ENABLE bit, a cell
+may hold several descriptors whose takes lie within the bounds. The
+descriptors taken before the change then have the old outcome and the rest
+the new one, so a cell of k such descriptors has k + 1 admissible channel
+sets. Every run prints the number of such cases, and every run except the
+three reset runs must have none.
+
+The testbench also checks these bounds, which are the specification's own
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Admissible
+   * - First beat after the last descriptor, under the latency conditions
+     - At most 12 + n cycles (the latency run gives 11 + n at 32 and at 16
+       lanes)
+   * - Cell time when a cell follows the previous one closely and
+       ``chip_ready`` stayed high
+     - At most max((2,560/L) × n, 640) + 16 cycles
+   * - Workload
+     - At most 1.012 times the nominal count of `Latency and throughput`_.
+       The testbench waits up to 1.625 times that count for the cells, and
+       its watchdog stops the run at twice the count
+   * - ``desc_ready`` after a ``clk_core`` reset
+     - High again within 20 cycles of the release
+   * - A cell that a stop may have discarded
+     - Given up 3,000 cycles after the stop
 
 Test mode
 ---------
