@@ -536,12 +536,12 @@ Where a rule's edge (a stop, a CTRL or CELL_ENABLE write, a counter clear)
 falls outside the bounds, the outcome is exact. Where it falls inside them,
 the testbench accepts both outcomes of that one rule and no other: either CTRL
 value for the cell, the cell sent or discarded, the descriptor counted or
-not. Where the rule is the core's active state or a CELL_ENABLE bit, a cell
-may hold several descriptors whose takes lie within the bounds. The
-descriptors taken before the change then have the old outcome and the rest
-the new one, so a cell of k such descriptors has k + 1 admissible channel
-sets. Every run prints the number of such cases, and every run except the
-three reset runs must have none.
+not. A cell that holds a descriptor whose take bounds contain a change of the
+core's active state or of its CELL_ENABLE bit may be absent, and when it is
+sent it must carry the channels of the latest take edges. This is stricter
+than the rule, which also allows the channels of an earlier take edge, so
+such a cell can fail a run that the block passes. Every run prints the number
+of such cases, and every run except the three reset runs must have none.
 
 The testbench also checks these bounds, which are the specification's own
 figures:
