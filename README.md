@@ -84,24 +84,18 @@ RTL is changed, and it runs the smoke, latency, traffic (seed 1) and workload
 tests in a simulation each, under `build/lanes16/`. A run passes only when the
 bench ends with BENCH PASS and no error, the ID register gives 16 lanes and the
 figures below are within their limits. A crash, a run longer than 300 s or a
-missing line fails it. CI runs the target, which takes about 7 s of wall time
+missing line fails it. CI runs the target, which takes about 15 s of wall time
 with the simulator held to four threads.
 
 The figures are from RTL simulation at L = 16 and are not a sign-off. They
-were given by `make bench-lanes16` on a clean clone of commit 175d344.
+were given by `make bench-lanes16` at commit 71a96d0.
 
 | Run | Limit | Result |
 |---|---|---|
 | smoke | no bench error | pass |
 | latency, 18 cells checked | first beat within 12 + n cycles | 11 + n, pass |
-| traffic, seed 1 | no bench error, cell time | pass, 13 cell times with no excess |
-| workload, 48 cells of 8 channels | 62,177 cycles (1.012 of 61,440) | fail, 39 cells sent in 49,998 cycles |
-
-The workload miss lies in the bench. It waits at most 50,000 cycles for the
-48 cells and its watchdog ends the run at 60,000, which suits the 30,720
-nominal cycles of 32 lanes but not the 61,440 of 16 lanes. The design's
-workload figure at 16 lanes is therefore not measured, and the run stays a
-listed failure of `make ci` until the bench allows for 16 lanes.
+| traffic, seed 1 | no bench error, cell time | pass |
+| workload, 48 cells of 8 channels | 62,177 cycles (1.012 of 61,440) | 61,462 cycles (1.0004), pass |
 
 ## Contents
 
