@@ -28,6 +28,7 @@ MACRO_MODELS = [
 ]
 HARNESS = CHECKS_DIR / "scan_shift_tb.sv"
 CHAIN_COUNT = 8
+SPARE_PREFIX = "spare_"
 SHIFT_CONSTANTS = {"scan_en": 1, "test_mode": 1}
 
 
@@ -462,8 +463,17 @@ def main():
         lengths = [len(chain["flops"]) for chain in chains]
         say(f"{sum(lengths)} flops in {CHAIN_COUNT} chains, {min(lengths)} to {max(lengths)} long, "
             f"list in {work / 'chains.txt'}")
+        # Keep the spare flip-flops off the chains
+        # The layout adds them after stitching, with every input tied.
+        spares = [name for name in loose if name.startswith(SPARE_PREFIX)]
+        loose = [name for name in loose if not name.startswith(SPARE_PREFIX)]
+        chained_spares = [name for chain in chains for name in chain["flops"]
+                          if name.startswith(SPARE_PREFIX)]
+        if chained_spares:
+            raise CheckFailed(f"{len(chained_spares)} spare flops are on a chain, such as {chained_spares[0]}")
         if loose:
             raise CheckFailed(f"{len(loose)} scan flops are on no chain, such as {loose[0]}")
+        say(f"{len(spares)} spare flops, on no chain")
         if plain:
             raise CheckFailed(f"{len(plain)} flops have no scan input, such as {plain[0]}")
         if arguments.trace_only:
