@@ -278,8 +278,10 @@ floorplan-check: $(LAYOUT_FINAL)
 	REVISION=$(REVISION) PLACED_DEF=$(PLACED_DEF) $(PNR) checks/floorplan_check.tcl
 
 # Bench and design description
+# The goals are left to make signoff, since the outline's die area is measured
+# only on a layout.
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Continuous integration
 # Every check runs even after one has failed, and the last line counts them.
