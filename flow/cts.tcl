@@ -12,9 +12,6 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cluster_size 8
 set insertion_limit 3.0
 set skew_limit 0.15
-# Aim the slews at 0.12 ns at the slow corner, so that the clock pins stay
-# under 0.15 ns after routing detours and extraction.
-set clock_slew_aim 0.12
 set sram_clock_lead 0.6
 set sram_branch_reach 200.0
 set hold_margin 0.05
@@ -32,15 +29,6 @@ proc mean_arrival {pins} {
     set sum [expr {$sum + [clock_arrival $pin]}]
   }
   return [expr {$sum / [llength $pins]}]
-}
-
-# Worst slew on a net's loads
-proc net_slew {db_net} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects [sta::db_net_to_sta $db_net] -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  }
-  return $worst
 }
 
 # Distance between two instances in microns
@@ -209,21 +197,7 @@ foreach macro $macros {
 }
 
 # Keep the clock gates' edges sharp
-# Each gate drives the root buffer of its branch alone, and its
-# single-strength output gives a slow edge over a long wire. Where it does,
-# the root buffer is moved beside the gate and drives the long wire itself.
-set moved_roots 0
-foreach inst [$block getInsts] {
-  if {![get_property [sta::db_inst_to_sta $inst] is_clock_gate]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL" || [net_slew $gated] <= $clock_slew_aim} continue
-  set loads [lmap iterm [$gated getITerms] {
-    expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}
-  }]
-  if {[llength $loads] != 1 || ![get_property [sta::db_inst_to_sta [lindex $loads 0]] is_buffer]} continue
-  [lindex $loads 0] setLocation {*}[$inst getLocation]
-  incr moved_roots
-}
+set moved_roots [move_gate_roots $block]
 detailed_placement
 estimate_parasitics -placement
 puts "moved $moved_roots branch roots beside their clock gates"

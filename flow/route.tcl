@@ -61,6 +61,17 @@ global_connect
 detailed_placement
 puts "placed $diodes diodes at the input pins"
 
+# Bring the gates' branch roots back beside them
+# Legalizing the diodes can push a root buffer far from its clock gate, whose
+# weak output then drives the long wire (0.38 ns of skew in the shrink
+# revision, run r08).
+estimate_parasitics -placement
+set moved_roots [move_gate_roots $block]
+if {$moved_roots > 0} {
+  detailed_placement
+}
+puts "moved $moved_roots branch roots back beside their clock gates"
+
 # Route globally
 set_routing_layers -signal $signal_layer_min-$signal_layer_max \
   -clock $clock_layer_min-$clock_layer_max

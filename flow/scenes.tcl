@@ -102,3 +102,38 @@ proc report_scenes {title} {
   report_tns -digits 3
   report_wns -digits 3
 }
+
+# Clock slews
+# Aim the slews at 0.12 ns at the slow corner, so that the clock pins stay
+# under 0.15 ns after routing detours and extraction.
+set clock_slew_aim 0.12
+
+# Worst slew on a net's loads
+proc net_slew {db_net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [sta::db_net_to_sta $db_net] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# Move the clock gates' branch roots beside them
+# Each gate drives the root buffer of its branch alone, and its
+# single-strength output gives a slow edge over a long wire. Where it does,
+# the root buffer is moved beside the gate and drives the long wire itself.
+# The caller legalizes the moved buffers.
+proc move_gate_roots {block} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![get_property [sta::db_inst_to_sta $inst] is_clock_gate]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [net_slew $gated] <= $::clock_slew_aim} continue
+    set loads [lmap iterm [$gated getITerms] {
+      expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}
+    }]
+    if {[llength $loads] != 1 || ![get_property [sta::db_inst_to_sta [lindex $loads 0]] is_buffer]} continue
+    [lindex $loads 0] setLocation {*}[$inst getLocation]
+    incr moved
+  }
+  return $moved
+}
