@@ -99,7 +99,7 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 985,426
-   * - `r06 <r06_release.rst>`_
+   * - `r06 <r06_clean_clone.rst>`_
      - 9cf9629
      - both
      - full sign-off from a clean clone, SIGNOFF PASS
