@@ -40,9 +40,19 @@ foreach layer $track_layers {
 
 # Put a diode beside each input pin
 # The chip routes to these pins over the abstract, which carries no antenna
-# figures, so its wires can break the rule at the gates inside.
+# figures, so its wires can break the rule at the gates inside. Every other
+# cell is locked while the diodes are legalized, since an open legalization
+# here moved cells by 12 um on average and clock buffers by up to 334 um in
+# the shrink revision (run r08), which spoiled its clock tree.
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set core [$block getCoreArea]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set diodes 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
@@ -59,18 +69,10 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 detailed_placement
-puts "placed $diodes diodes at the input pins"
-
-# Bring the gates' branch roots back beside them
-# Legalizing the diodes can push a root buffer far from its clock gate, whose
-# weak output then drives the long wire (0.38 ns of skew in the shrink
-# revision, run r08).
-estimate_parasitics -placement
-set moved_roots [move_gate_roots $block]
-if {$moved_roots > 0} {
-  detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
-puts "moved $moved_roots branch roots back beside their clock gates"
+puts "placed $diodes diodes at the input pins, [llength $locked] cells held in place"
 
 # Route globally
 set_routing_layers -signal $signal_layer_min-$signal_layer_max \

@@ -46,9 +46,11 @@ stood 234 um away from it. The tree stage had placed the buffer beside the
 gate, but the routing stage's first legalization, after the input diodes go
 in, displaced cells by 12 um on average and up to 334 um in the shrink
 revision (0.1 um and 45 um in the base revision), and every branch root moved
-with it. Commit ce8d63d makes the routing stage move the roots back beside
-their gates after that legalization. With it, the shrink revision's latest
-register is 0.206 ns from the mean at the slow corner.
+with it. Commit ce8d63d made the routing stage move the roots back beside
+their gates after that legalization, which brought the shrink revision's
+latest register to 0.206 ns from the mean. Run r09 showed that the other
+clock buffers moved too, and the legalization now holds every cell but the
+diodes in place (run r09).
 
 Figures
 -------
