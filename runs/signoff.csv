@@ -1,33 +1,33 @@
 name,figure,value
 fleurance-base,bench_lanes,32
 fleurance-base,bench_slot_cycles,30746
-fleurance-base,cell_area_um2,977112
+fleurance-base,cell_area_um2,989478
 fleurance-base,core_area_um2,2.91354e+06
 fleurance-base,die_area_um2,2.99017e+06
 fleurance-base,excepted_endpoints,1344
 fleurance-base,exceptions,8
-fleurance-base,hold_slack_ns,0.034193
+fleurance-base,hold_slack_ns,0.056783
 fleurance-base,max_delays_ns,22.6428
 fleurance-base,period_ns,7.1428
-fleurance-base,power_mw,134.052
-fleurance-base,setup_slack_ns,0.95113
+fleurance-base,power_mw,133.746
+fleurance-base,setup_slack_ns,0.796548
 fleurance-base,slot_cycles_over_nominal,1.00085
 fleurance-base,synth_cells,34550
 fleurance-base,timed_endpoints,42120
-fleurance-base,wire_length_um,4.1925e+06
+fleurance-base,wire_length_um,4.16432e+06
 fleurance-shrink,bench_lanes,32
 fleurance-shrink,bench_slot_cycles,30746
-fleurance-shrink,cell_area_um2,985426
+fleurance-shrink,cell_area_um2,992693
 fleurance-shrink,core_area_um2,2.74215e+06
 fleurance-shrink,die_area_um2,2.81718e+06
 fleurance-shrink,excepted_endpoints,1344
 fleurance-shrink,exceptions,8
-fleurance-shrink,hold_slack_ns,0.051835
+fleurance-shrink,hold_slack_ns,0.05231
 fleurance-shrink,max_delays_ns,22.6428
 fleurance-shrink,period_ns,7.1428
-fleurance-shrink,power_mw,135.029
-fleurance-shrink,setup_slack_ns,0.839488
+fleurance-shrink,power_mw,134.854
+fleurance-shrink,setup_slack_ns,0.704919
 fleurance-shrink,slot_cycles_over_nominal,1.00085
 fleurance-shrink,synth_cells,34550
 fleurance-shrink,timed_endpoints,42120
-fleurance-shrink,wire_length_um,4.18355e+06
+fleurance-shrink,wire_length_um,4.19195e+06
