@@ -5,11 +5,51 @@ Fleurance-DCA is a hard block on IHP SG13G2 that builds the HS-SCCH and E-AGCH
 chips of all 48 cells. It takes descriptors from the MAC scheduler on its west
 edge, sends chips to the TX combiner on its east edge, gets its clocks, resets,
 slot strobe and scan signals on its south edge and is configured over
-AXI4-Lite on its north edge. The base revision's die is 2,179.20 by
-1,372.14 um, and the shrink revision gives up a strip of 79.38 um on the north
-edge for the HS-DSCH encoder above it. The ports and registers are specified in
-Fleurance-DCA interface, and the outline and its arithmetic in Fleurance-DCA
-specification, section Floorplan.
+AXI4-Lite on its north edge. It comes in two revisions from one scan-inserted
+netlist. The base revision is the full outline, and the shrink revision gives
+up a strip on the north edge for the HS-DSCH encoder above it. The ports and
+registers are specified in Fleurance-DCA interface, and the outline and its
+arithmetic in Fleurance-DCA specification, section Floorplan.
+
+Every figure below comes from run r10, the sign-off run of commit
+a69ec86, unless another run is named.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Shrink
+   * - Die
+     - 2,179.20 um by 1,372.14 um
+     - 2,179.20 um by 1,292.76 um
+   * - Die area
+     - 2,990,167 um2
+     - 2,817,183 um2
+   * - Core
+     - 2,159.04 um by 1,349.46 um
+     - 2,159.04 um by 1,270.08 um
+   * - Core offset from the die's south-west corner
+     - 10.08 um east, 11.34 um north
+     - 10.08 um east, 11.34 um north
+   * - Utilization of the scan netlist
+     - 43.67%
+     - 47.81%
+
+The shrink die is the base die less 21 rows (79.38 um) at the north edge.
+
+Pins
+----
+
+Every signal pin of a revision, with its edge, layer and centre, is listed in
+that revision's pin list (``handoff/base/fleurance_pins.txt`` and
+``handoff/shrink/fleurance_pins.txt``). West and east pins are on Metal3,
+north and south pins on Metal4. The west, east and south pins are the same in
+both revisions, which the pin comparison of ``make signoff`` checks. The north
+pins keep their order and x positions and move down with the north edge.
 
 Clocks
 ------
@@ -19,13 +59,46 @@ You deliver two clocks. ``clk_core`` runs at 140 MHz. ``cfg_clk`` is
 second rising edge of ``clk_core``. The ``cfg_clk`` port must get the divided
 clock itself, not ``clk_core`` with an enable, because the block times the
 paths between the two as synchronous ones and has no synchronizer between
-them.
+them. Both clock ports are at the south centre.
 
-The block's insertion delay is at most 3.0 ns at the slow corner on both
-clocks, which is the figure at which the top balances every baseband block.
-The Liberty views give the block's own figure. In the routed base revision the
-clock latency at the slow corner is 1.844 ns on ``clk_core`` and 1.717 ns on
-``cfg_clk``. Both ports are at the south centre.
+The clock latency from each port to the block's registers is given below, as
+the mean arrival in the functional mode at the registers. The Liberty views
+are written from the same routed layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Base, ns
+     - Shrink, ns
+   * - ``clk_core``, slow
+     - 1.74
+     - 1.83
+   * - ``clk_core``, typical
+     - 1.10
+     - 1.16
+   * - ``clk_core``, fast
+     - 0.74
+     - 0.78
+   * - ``cfg_clk``, slow
+     - 1.61
+     - 1.82
+   * - ``cfg_clk``, typical
+     - 1.03
+     - 1.15
+   * - ``cfg_clk``, fast
+     - 0.72
+     - 0.79
+
+The chip balances every baseband block to an insertion delay of 3.0 ns at the
+slow corner. Treat each clock port of the block as a sink whose own latency is
+the figure above, so that your tree adds the rest before the port. For
+``clk_core`` at the slow corner this is about 1.26 ns in the base revision and
+1.17 ns in the shrink. At the other corners
+the block's share shrinks with the cell delays, as the table shows. The block
+holds its own latency to 3.0 ns at the slow corner, and its registers to within
+0.3 ns of their clock's mean arrival at every corner (the clock check of
+``make signoff``).
 
 In scan shift both clock ports must carry the same 50 MHz scan clock.
 
@@ -36,7 +109,9 @@ The budgets below are what the chip may use outside the block, as input or
 output delay against the port's clock. They count from the mean clock arrival
 at the block's registers, so you can use them as they are against a balanced
 top tree. Every port is modelled with an ``sg13g2_buf_4`` driver and a 20 fF
-load.
+load. The block's constraints give each port its budget as an input or output
+delay, and the sign-off checks the paths inside the block against what is
+left of the period.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +136,9 @@ load.
      - scan clock
      - 0.0, 8.0
 
+``rst_core_n`` and ``rst_cfg_n`` have no port budget. They are timed by
+a maximum delay alone.
+
 Resets
 ------
 
@@ -71,8 +149,8 @@ Fleurance-DCA interface, section Resets. In test mode the synchronizers are
 bypassed and the reset ports drive the flops' resets directly, so hold both
 ports high during shift.
 
-Supply
-------
+Supply and IR drop
+------------------
 
 The block's supply pins are its TopMetal1 straps. They run north-south over
 the whole core height, from about 11 um above the block's south edge to about
@@ -95,8 +173,7 @@ the whole core height, from about 11 um above the block's south edge to about
      - x = 68.22 + 77.52·k um, k = 0 to 27
 
 VDD and VSS straps thus alternate every 38.76 um, and both revisions have them
-at the same x positions. The routed base revision takes 134.05 mW at the
-typical corner with the workload's activity, 112 mA at 1.20 V.
+at the same x positions.
 
 You connect the block with your own TopMetal2 straps across the TopMetal1
 straps, with TopVia2 at each crossing of straps of the same net. A 2.48 um
@@ -120,23 +197,96 @@ side). The block's IR analysis assumes this TopMetal2 grid:
      - y = 82.5 + 150·k um
 
 Every crossing of such a strap with a TopMetal1 strap of the same net is a feed
-point of the analysis. The block's static drop, measured from these feeds, must
-stay under 3% on each rail, and the block's grid is sized to keep half of that.
-The drop from your bumps to the feeds comes on top of the block's and belongs
-to the chip's share of the budget.
+point of the analysis. The IR-drop limit is 3% of 1.20 V on each rail. The
+block keeps half of it, 1.5% (18 mV), from the feed points to its cells, and
+the other half belongs to the chip, from its bumps to the feed points. A grid
+with fewer or wider-spaced TopMetal2 straps than the one above is not covered
+by the block's analysis.
 
-.. figure-from-run: ir_drop_pct
+.. list-table::
+   :header-rows: 1
 
-TopMetal2
----------
+   * - Item
+     - Base
+     - Shrink
+   * - Power at the typical corner with the workload's activity
+     - 133.7 mW
+     - 134.9 mW
+   * - Of it, the SRAM macros
+     - 46.8 mW
+     - 46.8 mW
+   * - Of it, the clock network
+     - 15.7 mW
+     - 16.2 mW
+   * - Supply current at 1.20 V
+     - 111 mA
+     - 112 mA
+   * - Worst static drop inside the block
+     - 0.12% (1.45 mV)
+     - 0.13% (1.58 mV)
 
+The workload is the testbench's sustained run of 48 cells of eight channels a
+slot. The sign-off computed the power from the activity of that run on the
+final netlist, with extracted parasitics, at the typical corner. Glitches are
+not counted.
+
+Routing over the block
+----------------------
+
+The block uses Metal1 to Metal5 for its signals and TopMetal1 for its supply.
+Its LEF abstract obstructs Metal1 to TopMetal1 over the whole block, except at
+its pins, so the chip must route nothing through the block below TopMetal2.
 TopMetal2 belongs to the chip. The block draws nothing on it, and its LEF
-abstract has no obstruction on it. Where TopMetal2 lines over the block are
-wider than 5 um and run side by side for more than 50 um, they must be at least
-5 um apart (the kit's rule TM2.bR). This holds for power straps and rings as
-well. The assumed straps, 10 um wide and 5 um apart, meet it. The block's LEF
-obstructs Metal1 to TopMetal1 everywhere except its pins, so route nothing of
-the chip through the block below TopMetal2.
+abstract has no obstruction on it, so you may run power straps and signals
+over the block on TopMetal2.
+
+Where TopMetal2 lines over the block are wider than 5 um and run side by side
+for more than 50 um, they must be at least 5 um apart (the kit's rule TM2.bR).
+This holds for power straps and rings as well. The assumed straps, 10 um wide
+and 5 um apart, meet it. The TopMetal2 check of ``make signoff`` holds the
+block's own GDS to having nothing on TopMetal2.
+
+The block has filler cells in its rows but no metal fill, and the kit's
+density rules were not run on it. Fill the block's area together with the
+chip's, and run the density rules on the chip.
+
+Scan
+----
+
+The block has eight scan chains of balanced length, from ``scan_in[i]`` to
+``scan_out[i]``. ``scan_en`` and ``test_mode`` are both 1 in shift and both 0
+in functional operation, and ``scan_out`` is 0 while ``test_mode`` is 0.
+Shift runs at 50 MHz, with both clock ports driven by the scan clock and the
+8.0 ns budget on every port. Where a chain passes between ``cfg_clk`` and
+``clk_core`` flops it has a lockup latch, so the two clock trees need no extra
+balance in shift. The chains are stitched once, in the scan netlist, so both
+revisions have the same chains: six of 1,228 flops and two of 1,227, and one
+load takes 1,228 cycles of the scan clock. The chain order can be read from
+the final netlist. The scan shift simulation of ``make signoff`` shifts a
+pattern through every chain of each revision's final netlist.
+
+Spare cells
+-----------
+
+Each revision holds 36 spare groups for fixes in metal alone, 612 cells and
+10,386 um2 in all. Fleurance-DCA specification, section Spare cells, lists what
+a group holds and where the groups stand. Every spare cell is named
+``spare_REGION_NN_CELL`` (for example ``spare_spine_03_nand2_1``), so a script
+finds them by the prefix ``spare_``. The regions are ``band``, ``spine``,
+``foot`` (the foot of the spine), ``cfg`` (beside ``cfg_regs``),
+``channel_a`` and ``channel_b``.
+
+Every input of a spare cell is tied, to 0 by ``sg13g2_tielo`` cells, except
+the flip-flops' ``RESET_B``, which is tied to 1 by an ``sg13g2_tiehi``. The
+outputs are open. No spare flip-flop is on a scan chain. To use a spare cell,
+disconnect the inputs that you need from their tie net, connect them and the
+output to the nets of the fix, and route the change on the existing placement.
+A spare flip-flop used as a register must be clocked from a leaf of the clock
+tree and kept off the scan chains, or be added to a chain by a change of the
+scan order, which the test patterns must then follow. A spare clock gate takes
+its clock the same way and needs its ``SCE`` on ``scan_en``. After the change,
+the final netlist must again be proved equal to the changed RTL, and the
+revision signed off again.
 
 Memory test
 -----------
@@ -153,60 +303,62 @@ descriptors in and chips out, compared against a model, exercise every word.
 A march test of the macros is not possible through this path. If the chip's
 test plan needs one, the BIST ports must be brought out in a later revision.
 
-Scan
-----
-
-The block has eight scan chains of balanced length, from ``scan_in[i]`` to
-``scan_out[i]``. ``scan_en`` and ``test_mode`` are both 1 in shift and both 0
-in functional operation, and ``scan_out`` is 0 while ``test_mode`` is 0.
-Shift runs at 50 MHz, with both clock ports driven by the scan clock and the
-8.0 ns budget on every port. Where a chain passes between ``cfg_clk`` and
-``clk_core`` flops it has a lockup latch, so the two clock trees need no extra
-balance in shift. The chain order can be read from the final netlist. The
-base revision has six chains of 1,228 flops and two of 1,227, so one load
-takes 1,228 cycles of the scan clock.
-
 Hand-off views
 --------------
 
-Each revision is delivered with the following views, all of them in
-``build/REVISION`` after ``make views REVISION=base`` or
-``make views REVISION=shrink``.
+The views that you read without running the flow are committed for each
+revision under ``handoff/REVISION``. ``make handoff REVISION=base`` (or
+``shrink``) writes them under ``build/REVISION/handoff`` from the routed
+layout, each with a first line that names the make target, and the sign-off
+run compares the committed copies with the ones just built. The other views
+are built only, under ``build/REVISION``, by ``make views``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Content
+     - Where
+   * - LEF abstract
+     - ``fleurance.lef``
+     - Committed in ``handoff/REVISION``
+   * - Liberty, one per corner
+     - ``fleurance_slow.lib``, ``fleurance_typical.lib``,
+       ``fleurance_fast.lib``
+     - Committed in ``handoff/REVISION``
+   * - Pin list
+     - ``fleurance_pins.txt``
+     - Committed in ``handoff/REVISION``
    * - GDS
      - ``fleurance.gds``
-     - The whole layout, merged with the kit's cells and the SRAM macros
-   * - LEF abstract
-     - ``views/fleurance.lef``
-     - Outline, signal pins on Metal3 and Metal4, the TopMetal1 straps as VDD
-       and VSS pins, obstructions on Metal1 to TopMetal1 over the whole block
-   * - Liberty
-     - ``views/fleurance_slow.lib``, ``views/fleurance_typical.lib``,
-       ``views/fleurance_fast.lib``
-     - One timing model per corner in functional mode: slow (1.08 V, 125 C),
-       typical (1.20 V, 25 C) and fast (1.32 V, −40 C, with the macros'
-       −55 C view, the kit's nearest)
+     - Built in ``build/REVISION``
    * - Netlist
-     - ``views/fleurance.v``
-     - The final Verilog netlist with the scan chains, without fill cells
-   * - SPEF
+     - ``views/fleurance.v``, without fill cells
+     - Built in ``build/REVISION``
+   * - SPEF, one per corner
      - ``views/fleurance_slow.spef``, ``views/fleurance_typical.spef``,
        ``views/fleurance_fast.spef``
-     - Parasitics at the slow corner (maximum RC), typical and the fast corner
-       (minimum RC)
-   * - SDC
+     - Built in ``build/REVISION``
+   * - SDC, one per mode
      - ``views/fleurance_func.sdc``, ``views/fleurance_shift.sdc``
-     - The block's constraints for ``func`` and ``shift`` as timed on this
-       layout, with the port budgets resolved against its clock tree
-   * - Pin list
-     - ``views/fleurance_pins.txt``
-     - Every signal pin with its name, edge, layer and centre position in um
+     - Built in ``build/REVISION``
+
+Liberty models
+~~~~~~~~~~~~~~
+
+Each Liberty view is written from the routed layout with its own corner alone
+loaded, so that no view takes another corner's delays. The corners are slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, −40 C, with the
+macros' −55 C view, the kit's nearest). The parasitics are the sign-off's
+extraction scaled to the corner, 12% more capacitance at the slow corner and
+12% less at the fast one.
+
+The views model the functional mode only. Scan shift is not in them, so the
+chip's timing of the scan ports in shift rests on the block's own sign-off,
+which times the shift mode at every corner with the 8.0 ns port budgets. The
+views were compared only with views rebuilt from the same layout. They were
+not compared with flat timing of the block inside a chip, which has not been
+run.
 
 Shrink revision
 ---------------
@@ -214,15 +366,8 @@ Shrink revision
 The shrink revision follows the base revision, once the chip architect has
 approved the area for the HS-DSCH encoder. It is laid out from the same
 scan-inserted netlist, proved equivalent, and meets every target of the base
-revision, the 3.0 ns insertion cap included.
-
-It loses whole rows from the north edge, as many as keep the netlist within
-48% utilization. This is 21 rows (79.38 um), for a die of 2,179.20 by
-1,292.76 um, and the netlist fills 47.81% of the shrink's core. The west, east
-and south pins keep their positions and layers, which a pin comparison between
-the two revisions checks. The north pins keep their order and x positions on
-the new north edge. The TopMetal1
-supply straps keep their x positions, and the TopMetal2 grid above, counted
-from the south edge, stays valid. Macros, placement, clock tree and routing are
-redone, so the shrink revision has Liberty and SPEF views of its own, and you
-time the chip again with them.
+revision, the 3.0 ns insertion cap included. The TopMetal1 supply straps keep
+their x positions, and the TopMetal2 grid above, counted from the south edge,
+stays valid. Macros, placement, clock tree and routing are redone, so the
+shrink revision has Liberty and SPEF views of its own, and you time the chip
+again with them.

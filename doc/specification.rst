@@ -458,8 +458,8 @@ Synthesis came out above the estimate. The kit has no full-adder cell, so each
 skid entry. The scan netlist measured 865,462 um2 of standard cells (34,556
 cells, run r02), 7% over the 0.81 mm2 of the estimate, and the outline is
 sized from that figure (see `Outline`_). With the clock trees, repair and hold
-cells, the routed base revision has 46,262 placed cells of 977,112 um2 (the
-sign-off run that followed run r03, at commit 5801237).
+cells and the 612 spare cells, the routed base revision has 47,447 placed cells
+of 989,478 um2 (run r10, at commit a69ec86).
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -492,7 +492,8 @@ The wire from ``A_DOUT`` to its register is under 20 um, so almost all of the
 slack is margin. The macro clock's lead as built is 0.14 to 0.51 ns (see
 `Hold at the SRAM inputs`_), which leaves the estimate at 1.0 ns or more. The
 routed base revision's worst setup slack at the slow corner, over all paths
-and these included, is +0.951 ns (the sign-off run that followed run r03).
+and these included, is +0.797 ns (run r10). The layout's own path report of that run gives the
+SRAM read paths +1.23 ns at the least.
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -546,9 +547,9 @@ elsewhere, and the ECO after routing keeps that margin. The final base
 layout has 853 delay cells on the 750 macro inputs, 700 of them
 ``sg13g2_dlygate4sd3_1``.
 
-In the sign-off run that followed run r03 the worst hold slack of the block,
-the macro inputs included, was +0.034 ns (``shift``, fast corner) and +0.057 ns
-in ``func`` at the fast corner, with +0.228 ns at the slow corner.
+In run r10 the worst hold slack of the base revision, the macro inputs
+included, was +0.057 ns in both modes at the fast corner, with +0.232 ns at the
+slow corner.
 
 Crossbar paths
 ~~~~~~~~~~~~~~
@@ -560,8 +561,8 @@ wire on Metal3 to Metal5 takes about 0.17 ns per 300 um at the slow corner, so
 multiplexer (0.6 ns) and setup (0.49 ns), each path needs about 2.6 ns of the
 6.93 ns. The crossbars therefore have no repeater registers, and the latency
 table keeps its spare cycle. In the routed base revision no path is worse than
-+0.951 ns at the slow corner, the crossbars included (the sign-off run that
-followed run r03).
++0.797 ns at the slow corner (run r10). The layout's own path report of that
+run gives the crossbars +1.10 ns at the least.
 
 Between the clocks
 ~~~~~~~~~~~~~~~~~~
@@ -635,15 +636,20 @@ buffers in the base revision.
    * - Base revision, slow corner
      - ``clk_core``
      - ``cfg_clk``
-   * - Clock latency, routed (the sign-off run that followed run r03)
-     - 1.844 ns
-     - 1.717 ns
-   * - Latest register, clock tree stage on estimated wires
-     - 1.954 ns
-     - 1.890 ns
+   * - Clock latency, routed (run r10)
+     - 1.737 ns
+     - 1.607 ns
+   * - Latest register, routed (run r10, clock check)
+     - 1.911 ns
+     - 1.668 ns
+   * - Latest register, clock tree stage on estimated wires (run r10)
+     - 1.853 ns
+     - 1.781 ns
 
-The same sign-off run measured a clock skew of 0.303 ns, a port skew of
-0.111 ns and a clock slew of 82 ps at the typical corner. The clock tree stage
+The same run measured a clock skew of 0.477 ns, a port skew of 0.126 ns and
+a clock slew of 78 ps at the typical corner. Note that the tree stage clocks
+the SRAMs up to 0.6 ns ahead of their bank registers on purpose (see `Hold at
+the SRAM inputs`_). The clock tree stage
 stops with an error if either tree's latest register is later than 3.0 ns.
 
 Resets
@@ -970,7 +976,7 @@ gates and tie cells are ``dont_touch``, so that repair leaves them alone. The
 flip-flops and the clock gate are not, because the tree builder stops on a
 ``dont_touch`` register. Their clock pins are tied low, so they get no tree,
 and the sign-off's clock, constrained-endpoint and structure checks accept them
-(the sign-off run with spare cells that followed run r06).
+(runs r08 to r10).
 
 The groups follow the area that each region gives. The band and the spine
 hold about 97% of the logic at a placed density near 58%, and the channels
@@ -1052,8 +1058,8 @@ in both revisions. The north pins keep their order and x positions and move
 down with the north edge. Signals are routed on Metal2 to Metal5 and reach
 Metal1 only at the cells' pins. A macro blocks Metal1 to Metal4, so a signal
 crosses a macro row only on Metal5. No signal uses TopMetal1, and nothing uses
-TopMetal2. The routed base revision has 4.19 m of signal wire and no router
-violations (the sign-off run that followed run r03).
+TopMetal2. The routed base revision has 4.16 m of signal wire and no router
+violations (run r10).
 
 Power grid and IR drop
 ----------------------
@@ -1097,9 +1103,9 @@ At 1.20 V this is 98 mA, or 35 mA/mm2 over the core. The densest loads are the
 macros, 5.3 mA each over 0.093 mm2 (57 mA/mm2). The grid is designed for a
 local density of 100 mA/mm2 (1.0e-7 A/um2).
 
-The routed base revision takes 134.05 mW at the typical corner with the
-workload's activity, 112 mA at 1.20 V (the sign-off run that followed run
-r03). The macros take 46.8 mW of it and the clock network 15.9 mW.
+The routed base revision takes 133.7 mW at the typical corner with the
+workload's activity, 111 mA at 1.20 V (run r10). The macros take 46.8 mW of it
+and the clock network 15.7 mW.
 
 Grid
 ~~~~
@@ -1162,4 +1168,6 @@ which gives 77.52 um. The TopMetal1 term needs a strap of only 0.04 um at that
 pitch, so the straps keep the 2.48 um that the via cuts need. The three terms
 then come to 0.59 mV.
 
-.. figure-from-run: ir_drop_pct
+Fed at those points, the sign-off's static analysis of run r10 found a worst
+drop of 0.12% (1.45 mV) in the base revision and 0.13% (1.58 mV) in the
+shrink, well inside the block's share.

@@ -109,3 +109,43 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 977,112, 985,426
+   * - `r07 <r07_spares_full_deck.rst>`_
+     - 3ed36ef to a69ec86
+     - both
+     - full rule deck on the final GDS, three layouts
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - `r08 <r08_closing_attempt.rst>`_
+     - 71a96d0
+     - both
+     - full sign-off, SIGNOFF PASS, two own checks failed
+     - +0.796, +0.791
+     - 0
+     - +0.057, +0.049
+     - 0
+     - 0
+     - 986,340, 995,866
+   * - `r09 <r09_closing_attempt.rst>`_
+     - 12ef3b9
+     - both
+     - full sign-off, shrink failed clock slew
+     - +0.808 (base)
+     - 0
+     - +0.055 (base)
+     - 0
+     - 0
+     - 986,761 (base)
+   * - `r10 <r10_closing.rst>`_
+     - a69ec86
+     - both
+     - closing run, SIGNOFF PASS, own checks pass
+     - +0.797, +0.705
+     - 0
+     - +0.057, +0.052
+     - 0
+     - 0
+     - 989,478, 992,693

@@ -13,44 +13,84 @@ that gives up a strip on the north edge.
 
 ## Status
 
-Both revisions are signed off. `make signoff` on a clean clone of commit
-9cf9629 (run r06) gave SIGNOFF PASS for fleurance-base and for
-fleurance-shrink, and the project's own checks of both routed layouts and the
-pin comparison between them passed. The RTL is frozen at commit 7d1c04c: an RTL change from here on needs
-a reason from a report, a review or a failing test. `runs/` keeps the record
-of every run that decided something. The one mutant that survived run r05 (bit 13
-of the overrun counter) is caught since run r06 by a longer overrun test in
-the errors run.
+Both revisions passed sign-off in the closing run r10: `make signoff` with
+`--record` on a clean clone of commit a69ec86 gave SIGNOFF PASS for
+fleurance-base and for fleurance-shrink, with the outline goals, and the
+project's own checks of both routed layouts and the pin comparison passed.
+The release run of release 1.0 is recorded in `runs/` once it has run.
+
+The RTL is frozen at commit 7d1c04c. The release notes (doc/release_notes.rst)
+list what each revision contains, its known limitations and what was not
+run. `runs/` keeps the record of every run that decided something.
 
 ## Targets and results
 
-Figures come from the runs named, which `runs/` describes. Timing is at the
-slow corner (1.08 V, 125 C) with 5% OCV and the specification's
-uncertainties, hold at the slow and the fast corner, both modes.
+Figures come from run r10 (commit a69ec86), which `runs/`
+describes, unless another run is named. Timing is the sign-off's, with
+extracted parasitics, 5% OCV and the specification's uncertainties, in both
+modes at the slow, typical and fast corners.
 
-| Target | Limit | Base | Shrink | Run |
-|---|---|---|---|---|
-| clk_core setup slack at 7.1428 ns | 0 ns or more | +0.951 ns | +0.839 ns | r05 |
-| Hold slack | 0 ns or more | +0.034 ns | +0.052 ns | r05 |
-| Clock insertion delay, both clocks | 3.0 ns at most | 1.84 ns | 1.84 ns | r05 |
-| Utilization of the scan netlist | 44% base, 48% at most shrink | 43.67% | 47.81% | r02 |
-| Static IR drop per rail | 3% at most | 0.16% | 0.11% | r05 |
-| DRC and LVS | no marker | 0, LVS pass | 0, LVS pass | r05 |
-| Workload, 48 cells of 8 channels | 31,088 cycles (1.012 of 30,720) | 30,746 cycles (1.0008) | same netlist | r05 |
-| First-beat latency | 12 + n cycles | 11 + n | same netlist | r05 |
-| Line and branch coverage | 90% | 100%, 100% | | r05 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | | r06 |
-| Cells at LANES = 32 | about 32,000 | 34,560 | | r01 |
-| Power at typical, workload | | 134.1 mW | 135.0 mW | r05 |
+| Target | Limit | Base | Shrink |
+|---|---|---|---|
+| Die area | 2,950,000 to 3,000,000 um2 base, 2,809,000 to 2,822,000 um2 shrink | 2,990,167 um2 | 2,817,183 um2 |
+| Utilization of the scan netlist | 44% base, 48% at most shrink | 43.67% | 47.81% |
+| Setup slack, clk_core at 7.1428 ns | 0 ns or more | +0.797 ns | +0.705 ns |
+| Hold slack | 0 ns or more | +0.057 ns | +0.052 ns |
+| Clock insertion delay, both clocks, slow corner | 3.0 ns at most | 1.91 ns | 1.97 ns |
+| Static IR drop per rail | 3% at most | 0.12% | 0.13% |
+| DRC (release set) and LVS | no marker | 0, LVS pass | 0, LVS pass |
+| DRC with the kit's extra rules | no marker | 0 (run r07) | 0 (run r07) |
+| Workload, 48 cells of 8 channels | 31,088 cycles (1.012 of 30,720) | 30,746 cycles (1.0008) | same netlist |
+| First-beat latency | 12 + n cycles | 11 + n | same netlist |
+| Line and branch coverage | 90% | 100%, 100% | |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | |
+| Cells at LANES = 32 | about 32,000 | 34,560 (synthesis, run r01) | |
+| Power at the workload, typical corner | | 133.7 mW | 134.9 mW |
+| Spare groups | | 36 (612 cells, 10,386 um2) | 36 |
 
 The core is 2,159.04 x 1,349.46 um in the base revision and gives up 21 rows
 (79.38 um) in the shrink. West, east and south pins are the same in both.
 
+## Hand-off views
+
+Each revision's LEF abstract, Liberty views and pin list are committed under
+`handoff/REVISION`, and the sign-off's rebuilt check holds them equal to the
+ones that the layout builds. The other views are built only. Fleurance-DCA
+integration notes (doc/integration.rst) describe how to use them.
+
+| View | Committed | Built | Make target |
+|---|---|---|---|
+| LEF abstract | `handoff/REVISION/fleurance.lef` | `build/REVISION/handoff/` | `make handoff REVISION=...`, copied by `make handoff-install` |
+| Liberty, slow, typical and fast | `handoff/REVISION/fleurance_CORNER.lib` | `build/REVISION/handoff/` | `make handoff`, `make handoff-install` |
+| Pin list | `handoff/REVISION/fleurance_pins.txt` | `build/REVISION/handoff/` | `make handoff`, `make handoff-install` |
+| GDS | never | `build/REVISION/fleurance.gds` | `make views` |
+| Final netlist | never | `build/REVISION/views/fleurance.v` | `make views` |
+| SPEF per corner | never | `build/REVISION/views/fleurance_CORNER.spef` | `make views` |
+| SDC per mode | never | `build/REVISION/views/fleurance_MODE.sdc` | `make views` |
+
+## Open points
+
+- Memory test. The SRAM macros' BIST ports are tied inactive inside the block
+  and no port reaches them, so no march test of the memories is possible. The
+  memories are tested only through the function. A later revision would need
+  the BIST ports (or a test controller's) brought out to the chip, a test mode
+  that hands the macros' inputs to them, and the constraints and sign-off of
+  that mode.
+- The Liberty views model the functional mode only, and have not been compared
+  with flat timing of the block inside a chip.
+- The IR analysis assumes the chip's TopMetal2 grid given in the integration
+  notes (straps every 150 um on each rail).
+- LANES = 16 is simulated at RTL only (see below), not laid out or signed off.
+- The sign-off's frozen, levels and fault checks have nothing to judge and
+  report N/A: there is no ECO, the block is flat, and the project lists no
+  faults of its own.
+
 ## Using the repository
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
-sign-off command's lock, design, bench and mutant checks, synthesis, the
-layout of the base revision through placement, equivalence of the placed
+sign-off command's lock, design, bench, coverage and mutant checks, the
+testbench at 16 lanes, synthesis, the layout of the base revision through
+placement, equivalence of the placed
 netlist with the RTL, the early sign-off of the placed layout, the floorplan
 and scan check, the four-state reset check and the scan shift simulation,
 and it ends with a line `N passed, N failed`. It takes a few minutes.
@@ -58,6 +98,8 @@ and it ends with a line `N passed, N failed`. It takes a few minutes.
 `make signoff` builds both revisions from a clean checkout to GDS and the
 hand-off views, runs the sign-off command on each, runs the project's own
 checks of the routed layouts and compares the pins of the two revisions.
+`make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
+`make signoff-full-deck REVISION=...` runs the kit's full design rule deck.
 Every result lies below `build/`, and a step is redone when the content of its
 inputs changes.
 
@@ -66,7 +108,10 @@ inputs changes.
 | `make synth` | Netlist at `build/synth/fleurance.v` |
 | `make layout REVISION=base` | Stages through placement in `build/base/`, and the scan netlist |
 | `make views REVISION=base` | Routed layout, GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin list in `build/base/views/` |
+| `make handoff REVISION=base` | LEF, Liberty per corner and pin list with their titles in `build/base/handoff/` |
+| `make path-report REVISION=base` | Worst paths and the worst endpoint of each class in `build/base/reports/` |
 | `make signoff` | Both revisions, sign-off and own checks |
+| `make bench-lanes16` | The testbench with the top at 16 lanes |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only its SIGNOFF PASS signs a revision off. Synthesis, layout, simulation
@@ -109,4 +154,5 @@ were given by `make bench-lanes16` at commit 71a96d0.
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of layout runs and a record of each run that decided something |
+| `handoff/` | Committed hand-off views of each revision, generated by `make handoff` |
 | `tools/` | Tool command lines, the synthesis script and hooks |
