@@ -149,3 +149,13 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 989,478, 992,693
+   * - `r11 <r11_release.rst>`_
+     - f2a8253
+     - both
+     - release run of release 1.0, SIGNOFF PASS with --release
+     - +0.797, +0.705
+     - 0
+     - +0.057, +0.052
+     - 0
+     - 0
+     - 989,478, 992,693

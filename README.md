@@ -13,11 +13,13 @@ that gives up a strip on the north edge.
 
 ## Status
 
-Both revisions passed sign-off in the closing run r10: `make signoff` with
-`--record` on a clean clone of commit a69ec86 gave SIGNOFF PASS for
-fleurance-base and for fleurance-shrink, with the outline goals, and the
+Release 1.0 of both revisions is commit f2a8253. Run r11, `make signoff` with
+the release bars (`--release`) on a fresh clone of that commit with nothing
+open, gave SIGNOFF PASS for fleurance-base and for fleurance-shrink, and the
 project's own checks of both routed layouts and the pin comparison passed.
-The release run of release 1.0 is recorded in `runs/` once it has run.
+The revisions are signed off by that verdict alone. The figures below come
+from the closing run r10 of commit a69ec86, whose layouts run r11 rebuilt
+unchanged. Later commits change only documents and records.
 
 The RTL is frozen at commit 7d1c04c. The release notes (doc/release_notes.rst)
 list what each revision contains, its known limitations and what was not
