@@ -21,6 +21,15 @@ SIGNOFF_FLAGS ?=
 SYNTH_DIR := build/synth
 LAYOUT_DIR := build/$(REVISION)
 
+# Release
+# Release 1.0 is built from the sources. A later release is a metal-only ECO
+# of the routed 1.0 database, built under build/vRELEASE from sources that
+# eco/ patches (see eco/eco.mk).
+RELEASE ?= 1.0
+ifneq ($(RELEASE),1.0)
+include eco/eco.mk
+endif
+
 .DELETE_ON_ERROR:
 .PHONY: all lint synth layout routed views handoff handoff-install picture path-report signoff signoff-run signoff-full-deck signoff-revision clock-check utilization-check topmetal2-check pin-compare equiv-final equiv equiv-synth early floorplan-check signoff-function ci FORCE
 
@@ -106,8 +115,13 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 	@test -s $$@ || { echo "layout: $(1) wrote no $$@" >&2; exit 1; }
 endef
 
+ifeq ($(RELEASE),1.0)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage),$(if $(previous),$(LAYOUT_DIR)/$(previous).odb,$(LAYOUT_START_$(REVISION)))))$(eval previous := $(stage)))
 $(foreach stage,$(STAGES_late),$(eval $(call layout_stage,$(stage),$(LAYOUT_DIR)/$(previous).odb $(LATE_SHARED)))$(eval previous := $(stage)))
+else
+$(foreach stage,$(ECO_STAGES),$(eval SCRIPT_$(stage) := $(ECO_SCRIPT_$(stage))))
+$(foreach stage,$(ECO_STAGES),$(eval $(call layout_stage,$(stage),$(if $(previous),$(LAYOUT_DIR)/$(previous).odb,$(ECO_START)) $(LATE_SHARED) $(ECO_SHARED)))$(eval previous := $(stage)))
+endif
 
 ifeq ($(REVISION),shrink)
 $(LAYOUT_START_shrink):

@@ -1,0 +1,55 @@
+# Metal-only release
+
+# Folders and sources
+# The release's sources are the 1.0 ones with the patches of eco/ applied, in
+# a copy under the build folder. Every layout script finds its databases
+# through BUILD_DIR.
+ECO_DIR := build/v$(RELEASE)
+export BUILD_DIR := $(ECO_DIR)
+RTL_BASE := $(RTL)
+BENCH_BASE := model/fleurance_model_pkg.sv tb/fleurance_bench_pkg.sv tb/fleurance_tb.sv
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+RTL := $(addprefix $(ECO_DIR)/,$(RTL_BASE))
+SYNTH_DIR := $(ECO_DIR)/synth
+LAYOUT_DIR := $(ECO_DIR)/$(REVISION)
+SIGNOFF_CONFIG := signoff/fleurance-$(RELEASE).toml
+
+# Apply the patches to a copy
+eco-sources: $(ECO_DIR)/sources.applied
+
+$(ECO_DIR)/sources.sha256: $(RTL_BASE) $(BENCH_BASE) $(ECO_PATCHES) FORCE
+	$(call content_stamp,$(RTL_BASE) $(BENCH_BASE) $(ECO_PATCHES),RELEASE=$(RELEASE))
+
+$(ECO_DIR)/sources.applied: $(ECO_DIR)/sources.sha256
+	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/model $(ECO_DIR)/tb
+	@mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/model $(ECO_DIR)/tb
+	@cp $(RTL_BASE) $(ECO_DIR)/rtl/
+	@cp model/fleurance_model_pkg.sv $(ECO_DIR)/model/
+	@cp tb/fleurance_bench_pkg.sv tb/fleurance_tb.sv $(ECO_DIR)/tb/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; \
+	done
+	@touch $@
+
+$(RTL): $(ECO_DIR)/sources.applied ;
+
+# Layout stages
+# The ECO starts from the routed 1.0 database of the same revision. Its
+# first stage rewires spare gates, the second routes the nets that changed,
+# and the 1.0 final stage writes the database and the views.
+ECO_START := build/$(REVISION)/9_final.odb
+ECO_STAGES := 8_1_rewire 8_eco 9_final
+ECO_SCRIPT_8_1_rewire := eco/rewire.tcl
+ECO_SCRIPT_8_eco := eco/reroute.tcl
+ECO_SCRIPT_9_final := flow/finish.tcl
+ECO_SHARED := eco/spare_gates.tcl
+
+$(ECO_START):
+	$(MAKE) --no-print-directory RELEASE=1.0 REVISION=$(REVISION) routed
+
+# Placed database for the utilization check
+# The ECO moves no cell, so the placed layout is the 1.0 one.
+$(LAYOUT_DIR)/5_placed.odb: build/$(REVISION)/5_placed.odb
+	@mkdir -p $(@D)
+	cp $< $@
