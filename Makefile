@@ -19,7 +19,12 @@ SIGNOFF_CONFIG := signoff/fleurance.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SYNTH_DIR := build/synth
-LAYOUT_DIR := build/$(REVISION)
+LAYOUT_ROOT := build
+LAYOUT_DIR := $(LAYOUT_ROOT)/$(REVISION)
+HANDOFF_DIR := handoff/$(REVISION)
+HANDOFF_RETITLE :=
+EQUIV_FINAL := final-$(REVISION)
+EQUIV_VIA := build/base/fleurance_scan.v
 
 # Release
 # Release 1.0 is built from the sources. A later release is a metal-only ECO
@@ -167,12 +172,13 @@ $(VIEWS)/fleurance.lef $(VIEWS)/fleurance_pins.txt: $(ROUTED)
 $(HANDOFF_BUILT)/%: $(VIEWS)/% flow/handoff.tcl
 	@mkdir -p $(@D)
 	@tclsh flow/handoff.tcl $(REVISION) $< $@
+	$(HANDOFF_RETITLE)
 
 handoff: $(addprefix $(HANDOFF_BUILT)/,$(HANDOFF_VIEWS))
 
 handoff-install: handoff
-	@mkdir -p handoff/$(REVISION)
-	cp $(addprefix $(HANDOFF_BUILT)/,$(HANDOFF_VIEWS)) handoff/$(REVISION)/
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(addprefix $(HANDOFF_BUILT)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
 
 # Small picture of the routed layout for the README
 picture: $(ROUTED) flow/picture.tcl
@@ -201,11 +207,11 @@ build/equiv/placed-$(REVISION).passed: build/equiv/placed-$(REVISION).sha256
 	$(EQUIV) placed-$(REVISION) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(LANES) --via $(SYNTH_DIR)/fleurance.v $(RTL)
 	@touch $@
 
-equiv-final: build/equiv/final-$(REVISION).passed
+equiv-final: build/equiv/$(EQUIV_FINAL).passed
 
-build/equiv/final-$(REVISION).passed: $(ROUTED) build/base/fleurance_scan.v tools/equiv.sh tools/equiv.yaml tools/equiv_netlists.yaml
+build/equiv/$(EQUIV_FINAL).passed: $(ROUTED) $(EQUIV_VIA) tools/equiv.sh tools/equiv.yaml tools/equiv_netlists.yaml
 	@rm -f $@
-	$(EQUIV) final-$(REVISION) $(VIEWS)/fleurance.v $(SYNTH_DIR)/stages $(LANES) --via build/base/fleurance_scan.v $(RTL)
+	$(EQUIV) $(EQUIV_FINAL) $(VIEWS)/fleurance.v $(SYNTH_DIR)/stages $(LANES) $(addprefix --via ,$(EQUIV_VIA)) $(RTL)
 	@touch $@
 
 # Own checks of the routed layout
@@ -239,9 +245,9 @@ topmetal2-check: $(GDS)
 	$(KLAYOUT) -r checks/topmetal2_check.py -rd gds_file=$(GDS)
 
 pin-compare:
-	$(MAKE) --no-print-directory REVISION=base views
-	$(MAKE) --no-print-directory REVISION=shrink views
-	tclsh checks/pin_compare.tcl build/base/views/fleurance_pins.txt build/shrink/views/fleurance_pins.txt
+	$(MAKE) --no-print-directory RELEASE=$(RELEASE) REVISION=base views
+	$(MAKE) --no-print-directory RELEASE=$(RELEASE) REVISION=shrink views
+	tclsh checks/pin_compare.tcl $(LAYOUT_ROOT)/base/views/fleurance_pins.txt $(LAYOUT_ROOT)/shrink/views/fleurance_pins.txt
 
 # Sign-off of one revision
 # The command empties its folder on every run; --only runs go to their own.
@@ -276,11 +282,20 @@ signoff-revision:
 	test $$failed -eq 0
 
 # Both revisions, then the pin comparison between them
+# Release 1.0 comes first, since each later release is an ECO of its routed
+# databases.
+ECO_RELEASES := 1.1
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory REVISION=base signoff-revision || status=1; \
 	$(MAKE) --no-print-directory REVISION=shrink signoff-revision || status=1; \
 	$(MAKE) --no-print-directory pin-compare || status=1; \
+	for release in $(ECO_RELEASES); do \
+	    $(MAKE) --no-print-directory RELEASE=$$release REVISION=base signoff-revision || status=1; \
+	    $(MAKE) --no-print-directory RELEASE=$$release REVISION=shrink signoff-revision || status=1; \
+	    $(MAKE) --no-print-directory RELEASE=$$release pin-compare || status=1; \
+	done; \
 	exit $$status
 
 # Early sign-off of the placed layout
@@ -297,9 +312,13 @@ floorplan-check: $(LAYOUT_FINAL)
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+signoff-function-%:
+	$(MAKE) --no-print-directory RELEASE=$* eco-sources
+	signoff run signoff/fleurance-$*.toml -D revision=$(REVISION) --only lock,design,bench,coverage,mutants --out build/signoff/function-$*
+
 # Continuous integration
 # Every check runs even after one has failed, and the last line counts them.
-CI_CHECKS := signoff-function bench-lanes16 synth layout equiv early floorplan-check xcheck scan-shift
+CI_CHECKS := signoff-function signoff-function-1.1 bench-lanes16 synth layout equiv early floorplan-check xcheck scan-shift
 
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \

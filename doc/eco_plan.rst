@@ -32,16 +32,17 @@ counted as there:
 * **Stop.** For a write of CTRL.enable to 0 at edge E, a descriptor taken at
   edge E + 1 or earlier is handled and counted as in 1.0. One taken at edge
   E + 2 or later is dropped and counted once in ERR_DESC.
-* **Start.** For a slot strobe sampled at edge P that starts the core
-  (CTRL.enable written to 1 at edge P or earlier), no descriptor is taken at
-  edge P. A descriptor taken at edge P + 1 is still taken by a stopped core:
-  it is dropped and counted. From edge P + 2 on, descriptors are handled as
-  usual. A descriptor of the new slot is offered only after the strobe
-  (accepted at edge P + 1 or later), so it is taken at P + 2 or later and
-  handled as usual.
+* **Start.** The slot strobe port is registered, so a strobe sampled at
+  edge P reaches the intake and the sequencer at edge P + 1. If it starts
+  the core (CTRL.enable is 1 at edge P + 1), a descriptor taken at edge P or
+  earlier is taken by a stopped core and counted. No descriptor is taken at
+  edge P + 1. From edge P + 2 on, descriptors are handled as usual, so a
+  descriptor accepted at edge P, which belongs to the new slot, is taken at
+  P + 2 and handled as usual.
 * **A strobe while the core stays stopped** (CTRL.enable is 0). No
-  descriptor is taken at the edge at which the strobe is placed among the
-  descriptors; the one waiting is taken one edge later, and is dropped and
+  descriptor is taken at edge P + 1, or at the later edge at which the
+  strobe is placed behind descriptors that were accepted before it. The
+  descriptor waiting there is taken one edge later, and is dropped and
   counted.
 * **Counted once.** A descriptor that was already counted in ERR_DESC
   because it met an open cell of another cell (it closes that cell at one

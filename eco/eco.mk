@@ -11,8 +11,18 @@ BENCH_BASE := model/fleurance_model_pkg.sv tb/fleurance_bench_pkg.sv tb/fleuranc
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 RTL := $(addprefix $(ECO_DIR)/,$(RTL_BASE))
 SYNTH_DIR := $(ECO_DIR)/synth
+LAYOUT_ROOT := $(ECO_DIR)
 LAYOUT_DIR := $(ECO_DIR)/$(REVISION)
+CHECKS_DIR := $(ECO_DIR)/checks
 SIGNOFF_CONFIG := signoff/fleurance-$(RELEASE).toml
+
+# Own checks and hand-off views
+# The final netlist is proved against the patched RTL directly, since the
+# 1.0 scan netlist lacks the change. The views' titles name the release.
+EQUIV_FINAL := final-$(REVISION)-$(RELEASE)
+EQUIV_VIA :=
+HANDOFF_DIR := handoff/$(RELEASE)/$(REVISION)
+HANDOFF_RETITLE = @sed -i '1s/$(REVISION) revision, /$(REVISION) revision, release $(RELEASE), /; 1s/make handoff REVISION=/make handoff RELEASE=$(RELEASE) REVISION=/' $@
 
 # Apply the patches to a copy
 eco-sources: $(ECO_DIR)/sources.applied
@@ -39,6 +49,7 @@ $(RTL): $(ECO_DIR)/sources.applied ;
 # first stage rewires spare gates, the second routes the nets that changed,
 # and the 1.0 final stage writes the database and the views.
 ECO_START := build/$(REVISION)/9_final.odb
+export ECO_START_DB := $(ECO_START)
 ECO_STAGES := 8_1_rewire 8_eco 9_final
 ECO_SCRIPT_8_1_rewire := eco/rewire.tcl
 ECO_SCRIPT_8_eco := eco/reroute.tcl
@@ -50,6 +61,8 @@ $(ECO_START):
 
 # Placed database for the utilization check
 # The ECO moves no cell, so the placed layout is the 1.0 one.
+utilization-check: $(LAYOUT_DIR)/5_placed.odb
+
 $(LAYOUT_DIR)/5_placed.odb: build/$(REVISION)/5_placed.odb
 	@mkdir -p $(@D)
 	cp $< $@

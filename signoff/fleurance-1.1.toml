@@ -15,13 +15,14 @@ gds = "build/v1.1/$revision/fleurance.gds"
 
 # Metal-only change of release 1.0
 # Release 1.1 is the routed release 1.0 database with spare gates rewired.
-# Everything below the first metal, the clock tree and the supply grid must
-# stay, and only signal wires and vias on Metal1 to Metal5 may change.
+# The cells, the clock tree and the base layers stay, and of the metal masks
+# only Metal1 to Metal5 and their vias may change: the layers above, which
+# hold the supply straps, stay as they are.
 [frozen]
-start = "build/$revision/9_final.odb"
+start = "build/$revision/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "release 1.1 is a metal-only change of release 1.0, so a chip keeps its base masks"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.1 is a metal-only change of release 1.0, so a chip keeps its base masks and its top metal"
 
 [[goal]]
 figure = "cells_added"
@@ -38,6 +39,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Nets that the ECO plan routes again: 10 for ERR_DESC and 8 for ID, each
+# count being the existing nets that gain or lose a pin, the new nets and
+# the two tie nets that the spare gates leave.
+[[goal]]
+figure = "nets_rerouted"
+max = 18
 
 # Release 1.0 behaviour
 # The intake drops a descriptor taken while the core is stopped without a
