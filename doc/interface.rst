@@ -234,6 +234,9 @@ Checks
 
    * - Descriptor
      - Outcome
+   * - Any descriptor taken while the core is stopped
+     - Dropped and counted in ERR_DESC, whatever its fields. Neither opens
+       nor closes a cell. Release 1.0 dropped it without a count
    * - Cell 48 to 63
      - Dropped and counted in ERR_DESC. Neither opens nor closes a cell
    * - Cell disabled in CELL_ENABLE
@@ -247,8 +250,6 @@ Checks
    * - The 17th or later channel of a cell
      - Dropped and counted in ERR_OVERFLOW. Closes the cell if its last bit is
        set
-   * - Any descriptor while the core is stopped
-     - Accepted and dropped, not counted
 
 CELL_ENABLE is sampled when the descriptor is taken from the intake register.
 A descriptor accepted at edge A is taken at edge A + 1 unless the intake is
@@ -284,20 +285,44 @@ Stopping and starting
 The core runs while it is active. It becomes active at a slot strobe while
 CTRL.enable is 1, and it stops when CTRL.enable is 0 or after a ``clk_core``
 reset. When it stops, the cell being swept is finished and sent, and the open
-cell and any closed cell waiting to be swept are discarded. While it is
-stopped, descriptors are accepted and dropped, so that the scheduler is never
-blocked. Cells from before the stop are therefore never sent later.
+cell and any closed cell waiting to be swept are discarded, and so is the
+dropping of a cell that a strobe closed. While it is stopped, descriptors are
+accepted, dropped and counted in ERR_DESC, so that the scheduler is never
+blocked and can see what it sent in vain. Cells from before the stop are
+therefore never sent later.
 
 The edges are exact. For a strobe sampled at edge P, the core is active after
-edge P + 1 if CTRL.enable was written to 1 at edge P or earlier. For a write of
+edge P + 1 if CTRL.enable holds 1 after edge P, that is, if it was written to 1
+at edge P or earlier and not written to 0 at edge P. For a write of
 CTRL.enable to 0 at edge E, the core is no longer active after edge E + 1:
 
 * A cell whose sweep starts at edge E + 1 or earlier is sent whole.
 * A cell whose sweep would start at edge E + 2 or later is discarded, and so is
   a cell that closes at edge E + 1.
 * A descriptor taken at edge E + 1 or earlier is handled and counted as usual.
-  One taken at edge E + 2 or later is dropped without counting.
+  One taken at edge E + 2 or later is dropped and counted once in ERR_DESC.
 * The cell still open at edge E + 2 is discarded.
+
+A descriptor is counted as stopped when the core is not active before its
+take edge. The ``slot_strobe`` port is registered, so the intake sees a strobe
+sampled at edge P at edge P + 1, and takes no descriptor at that edge while the
+core is stopped:
+
+* A strobe at P that starts the core. A descriptor taken at edge P or earlier
+  is dropped and counted. None is taken at edge P + 1. From edge P + 2 on,
+  descriptors are handled as usual, so one accepted at edge P, which belongs
+  to the new slot, is taken at P + 2 and handled as usual.
+* A strobe at P while the core stays stopped. None is taken at edge P + 1, or
+  at the later edge at which the strobe is placed behind descriptors accepted
+  before it. The waiting descriptor is taken one edge later, dropped and
+  counted.
+* A descriptor that was counted for closing another cell (see `Opening and
+  closing a cell`_) is not counted again if the core stops before its take.
+
+Release 1.0 dropped every descriptor taken while the core was stopped without
+a count, at the same edges. The count is seen one edge after the take, like
+every ERR_DESC count, and the counter's width, saturation and clear rule are
+those of every error counter.
 
 A cell's sweep starts at the edge after the edge that closes it (two edges
 after its last descriptor is accepted, when nothing holds the intake). When
@@ -423,8 +448,9 @@ apply to CTRL and CELL_ENABLE.
    * - 0x00
      - ID
      - R
-     - 0x0001_00LL
-     - Bits 7:0 hold LANES
+     - 0x0001_01LL
+     - Bits 7:0 hold LANES, bits 15:8 the metal revision (0x00 in release
+       1.0, 0x01 in release 1.1)
    * - 0x04
      - CTRL
      - RW
@@ -449,7 +475,8 @@ apply to CTRL and CELL_ENABLE.
      - ERR_DESC
      - R, write clears
      - 0
-     - Bad and dropped descriptors, 16 bits, saturating
+     - Bad and dropped descriptors, and descriptors taken while the core is
+       stopped, 16 bits, saturating
    * - 0x18
      - ERR_OVERFLOW
      - R, write clears
@@ -465,7 +492,8 @@ apply to CTRL and CELL_ENABLE.
 The error counters live in the ``clk_core`` domain and increment by at most one
 per cycle. A write to a counter clears it at the first ``clk_core`` edge after
 the ``cfg_clk`` edge that accepts the write. An error counted at that same edge
-leaves the counter at 1. A counter holds at 0xFFFF.
+leaves the counter at 1. A counter holds at 0xFFFF. A read accepted at edge R
+returns the value that the counter holds after ``clk_core`` edge R - 1.
 
 Where requests meet
 -------------------

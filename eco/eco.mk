@@ -59,10 +59,35 @@ ECO_SHARED := eco/spare_gates.tcl
 $(ECO_START):
 	$(MAKE) --no-print-directory RELEASE=1.0 REVISION=$(REVISION) routed
 
-# Placed database for the utilization check
-# The ECO moves no cell, so the placed layout is the 1.0 one.
-utilization-check: $(LAYOUT_DIR)/5_placed.odb
+# Placed database and scan netlist for the utilization check
+# The ECO moves no cell, so both are the 1.0 ones.
+utilization-check: $(LAYOUT_DIR)/5_placed.odb $(ECO_DIR)/base/fleurance_scan.v
 
 $(LAYOUT_DIR)/5_placed.odb: build/$(REVISION)/5_placed.odb
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(ECO_DIR)/base/fleurance_scan.v: build/base/fleurance_scan.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Synthesized patched RTL
+# The sign-off proves the ECO netlist against it, and the final netlist's
+# own proof takes its hints.
+signoff-run: $(SYNTH_DIR)/fleurance.v $(ECO_DIR)/sources.applied
+
+build/equiv/$(EQUIV_FINAL).passed: $(SYNTH_DIR)/fleurance.v
+
+# Worst paths through the rewired gates, for the run record
+ECO_PATH_REPORTS := setup-func-slow hold-func-fast hold-shift-fast
+
+eco-paths: $(foreach report,$(ECO_PATH_REPORTS),$(LAYOUT_DIR)/reports/eco-paths-$(report).txt)
+
+$(LAYOUT_DIR)/reports/eco-paths-%.txt: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/views/fleurance_slow.lib $(LAYOUT_DIR)/views/fleurance_fast.lib eco/eco_paths.tcl
+	@mkdir -p $(@D)
+	@echo "eco paths: $* of the $(REVISION) revision"
+	@set -- $(subst -, ,$*); CHECK=$$1 MODE=$$2 CORNER=$$3 REVISION=$(REVISION) \
+	    $(PNR) eco/eco_paths.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log >&2; echo "eco paths: $* failed" >&2; exit 1; }
+	@sed -n '/^eco_paths: through/,$$p' $@.log > $@
+	@grep -E '^eco_paths: through|slack' $@
