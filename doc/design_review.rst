@@ -7,7 +7,8 @@ case, its severity, the fix that the plan or the interface now carries, and the
 test or run that covers it. Rows R1 to R10 were found in the plan before the
 design work started, and rows S1 to S4 in the outcomes that the plan gave at
 the ports. Rows T1 to T11 were found while the plan's figures were worked out
-and the block was built. Where no fix was needed, the row says why.
+and the block was built. Rows U1 to U14, in their own table below, were found
+in the plan of release 1.1. Where no fix was needed, the row says why.
 
 A bench run is named by its plusargs, as the sign-off command names it
 (``test=traffic,seed=1``), and the table quotes the bench message that fails
@@ -298,3 +299,149 @@ named in the table are those of Fleurance-DCA interface.
        0.064 pF, made in the build folder. The flow stops if the kit's file no
        longer holds the expected limit.
      - Every layout stage
+
+Release 1.1
+-----------
+
+The plan of release 1.1 (Fleurance-DCA release 1.1 ECO plan) was reviewed
+from the requirements, the interface and the plan alone, with no access to the
+RTL or the bench, before the ECO scripts were written. The rows work the edge
+cases of the new ERR_DESC rule and the gate-level patch. Bench runs are those
+of the release 1.1 bench; the quoted message is the first that the run prints
+on the release 1.0 RTL, which the sign-off plants as a fault of the release
+1.1 configuration. E is the edge of a write of CTRL.enable to 0 and P the edge
+at which ``slot_strobe`` is sampled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Stop edge. Takes at E + 1 and earlier must be handled as in 1.0 and
+       takes from E + 2 counted. The patch gets this only if its ``active``
+       input is the sequencer's active register itself.
+     - confirmed
+     - None needed. The patch reads the Q of ``sequencer.active``, found by
+       name, which falls at E + 1.
+     - ``test=stop``, the closing loop at E - 5 to E + 9 and the stop sweep
+       at E - 3 to E + 4: "stop: five descriptors taken while stopped:
+       ERR_DESC went from 0 to 0, expected 5 more"
+   * - U2
+     - A descriptor accepted at P with a strobe that starts the core. The
+       plan counted a take at P + 1 as stopped, so such a descriptor would
+       have been dropped and a channel lost.
+     - high
+     - The strobe port is registered, so the intake sees the strobe at
+       P + 1 and takes nothing there. The plan and the interface now say that
+       takes at P and earlier are counted, none happens at P + 1 and the
+       descriptor accepted at P is handled as usual.
+     - ``test=stop``, start sweep with descriptors accepted at P - 3 to
+       P + 3: each one accepted at P or later has its cell sent
+   * - U3
+     - CTRL.enable written to 1 at P - 2 and to 0 at P, with a strobe at P.
+       The start rule said the core starts, the stop rule that it stays
+       stopped.
+     - medium
+     - The interface's start rule now asks that CTRL.enable holds 1 after
+       edge P, so a write of 0 at P keeps the core stopped.
+     - ``test=stop``, start sweep with CTRL.enable written at P - 3 to P + 3
+   * - U4
+     - A strobe while the core stays stopped, placed behind waiting
+       descriptors. If ``intake_valid AND intake_free`` differed from a take
+       at the strobe's hold, a descriptor would be counted twice.
+     - confirmed
+     - None needed. The ECO netlist is proved equal to the patched RTL by
+       the sign-off's equiv and rtl checks, so the product is the take.
+     - ``test=stop``, bursts of four descriptors at P - 3 to P + 1 add
+       exactly 4. equiv and rtl of fleurance-base-1.1 and
+       fleurance-shrink-1.1
+   * - U5
+     - A descriptor counted for closing another cell, with the skid register
+       in use. The count is seen one edge after the close, not after the
+       take, and ``intake_counted`` must clear at each load of the intake.
+     - low
+     - None needed in the design: the close rule is that of 1.0. The
+       interface's stop text now refers to it.
+     - ``test=stop``, close sweep at E - 3 to E + 3 (each adds exactly 1)
+   * - U6
+     - A descriptor for another cell accepted at E + 1: whether it closes
+       the open cell and when it is taken.
+     - low
+     - None needed. It closes the cell at E + 1 and is taken stopped at
+       E + 2, counted once.
+     - ``test=stop``, close sweep
+   * - U7
+     - A descriptor waiting for a channel table page at the stop. If the
+       hold lasted to the sweep's end, ``desc_ready`` would stay low for
+       about 1,300 edges while the core is stopped.
+     - medium
+     - None needed. A stopped core opens no cell, so no descriptor waits for
+       a page after E + 1. The interface's stop text says that the scheduler
+       is never blocked.
+     - Not covered by a directed case in either bench
+   * - U8
+     - The Checks table named the cell 48 to 63 row before the stopped row,
+       and ID's value was 0x0001_00LL.
+     - medium
+     - The stopped row now comes first in the interface's Checks table, and
+       ID reads 0x0001_01LL.
+     - Every run reads ID: "ID reads 00010020, expected 000101 in bits 31:8".
+       ``test=stop``, stop sweep with a channel, cell 48 to 63, a disabled
+       cell, a bad format and the empty type
+   * - U9
+     - The gate-level patch is exact only if the register's D is its whole
+       next state, with no clock gate or enable that is off while stopped.
+     - confirmed
+     - None needed. ``intake.desc_error_reg`` is a plain flip-flop, and the
+       proof of the ECO netlist covers the patch.
+     - equiv and rtl of both 1.1 configurations. ``test=stop``
+   * - U10
+     - Resets. Takes after a ``clk_core`` reset and before the first start
+       must be counted. The first strobe that a core honours after reset is
+       not stated.
+     - low
+     - None in 1.1. The edge of the first honoured strobe is that of 1.0 and
+       stays unstated.
+     - ``test=reset_core,seed=3``, ``test=reset_cfg,seed=4``,
+       ``test=reset_both,seed=5``: "resets: descriptors taken after the
+       reset, before the core starts: ERR_DESC went from 0 to 0, expected 6
+       more"
+   * - U11
+     - Saturation at 0xFFFF under stopped takes, and a clear at the edge of a
+       stopped count.
+     - confirmed
+     - None needed: the counter is that of 1.0.
+     - ``test=errors``: "errors: two stopped takes below the top: ERR_DESC
+       went from 65532 to 65532, expected 2 more". ``test=stop``, the clear
+       sweep over stopped takes
+   * - U12
+     - No document said which edge's counter value a read returns, so reads
+       around a stopped count could not be checked exactly.
+     - low
+     - The interface now says that a read accepted at edge R returns the
+       value after ``clk_core`` edge R - 1.
+     - Not covered by a directed case
+   * - U13
+     - ID bit 8 is exact only if the patch's accept is the read handshake and
+       its decode is that of the accepted read address.
+     - confirmed
+     - None needed. The patch takes the synthesized read accept, checked to
+       read ``read_ready`` and ``s_axi_arvalid``, and the read word decode,
+       and the proof covers them.
+     - Every run reads ID. equiv and rtl of both 1.1 configurations. A read
+       held with ``rready`` low and a read beside a write to ID are not
+       directed cases
+   * - U14
+     - A strobe-closed cell's remaining descriptors are dropped. Nothing said
+       whether a stop ends that, so a restarted core might drop the same
+       cell's new descriptors.
+     - low
+     - None needed in the design: a stop ends the dropping. The interface's
+       stop text now says so.
+     - Not covered by a directed case
+

@@ -79,17 +79,19 @@ register is added, and both patches are made of spare gates only.
 
 ERR_DESC (register ``intake.desc_error_reg``, clocked by ``clk_core``)::
 
-    a   = NAND2(intake_valid, intake_free)      -- not (take)
-    b   = NAND2(not active, not intake_counted)  -- active or counted
-    t   = NOR2(a, b)                             -- take, stopped, not counted
-    n   = NOR2(D_1.0, t)
-    D   = INV(n)                                 -- D_1.0 or t
+    a   = NAND2(intake_valid, intake_free)   -- not (take)
+    t   = NOR2(a, intake_counted)             -- take, not yet counted
+    D   = MUX2(A0 = t, A1 = D_1.0, S = active)
 
 ``intake_free`` is true when the intake register is empty or its descriptor
-is taken, so ``intake_valid AND intake_free`` is ``take``. The inputs are the
-Q of ``intake.intake_valid``, the synthesized nets of ``intake_free``, of the
-inverted ``sequencer.active`` and of the inverted ``intake.intake_counted``,
-and the register's 1.0 D net. One spare group holds these five gates.
+is taken, so ``intake_valid AND intake_free`` is ``take``. Every term of the
+1.0 error event needs an active core, so D_1.0 is 0 while the core is
+stopped, and the mux gives D_1.0 OR (take AND NOT active AND NOT counted),
+the rule of the RTL. The inputs are the Q of ``intake.intake_valid``,
+``intake.intake_counted`` and ``sequencer.active``, the synthesized net of
+``intake_free`` (checked to be a NAND2 of ``intake_valid`` and the
+synthesized not-take net), and the register's 1.0 D net. One spare group
+holds the three gates.
 
 ID bit 8 (register ``registers.read_data[8]``, clocked by ``cfg_clk``)::
 
@@ -105,9 +107,13 @@ spare group beside the registers holds these three gates.
 
 Cut points, spares and ties are found by query in each revision's routed
 database: the registers by name, the synthesized nets by name with their
-driver checked, and the spare group by distance from the pins that it joins
-(the nearest group whose gates are all unused). Both revisions come from one
-scan netlist, so the synthesized nets have the same names in both.
+driver and its inputs checked, and the spare group by distance from the cells
+that it joins (the nearest group whose gates are all unused). Both revisions
+come from one scan netlist, so the synthesized nets have the same names in
+both. Repair turned the polarity of some synthesized nets differently in the
+two revisions (the inverted ``active`` net is inverted once in the shrink
+revision and twice in the base), so the patch reads registers' outputs
+wherever it can, and the check of a synthesized net counts inversions.
 
 What changes in the layout
 --------------------------
@@ -115,12 +121,13 @@ What changes in the layout
 * Cells: none added, removed, moved or resized. Spare gates' inputs leave
   their tie nets and join signal nets; their outputs join new nets.
 * Nets: for ERR_DESC, 5 existing nets gain or lose a pin (intake_valid,
-  intake_free, not active, not intake_counted, and the 1.0 D net, which now
-  feeds the NOR2 in place of the register), 5 new nets (a, b, t, n and the
-  new D), and the tie nets that the group's gate inputs leave. For ID, 3
-  existing nets (read word decode, read_accept, 1.0 D), 3 new nets (a, b, new
-  D), and the tie nets. The tie nets are counted by query; the run record
-  gives their number. Only these nets are routed again.
+  intake_free, intake_counted, active, and the 1.0 D net, which now feeds the
+  mux in place of the register), 3 new nets (a, t and the new D), and 2 tie
+  nets that the group's gate inputs leave: 10 in all. For ID, 3 existing nets
+  (read word decode, read_accept, 1.0 D), 3 new nets (a, b, new D) and 2 tie
+  nets: 8 in all. Only these 18 nets are routed again. Each revision's routing
+  step holds every other net as fixed wiring, so that the router cannot move
+  it.
 * Masks: signal wires and vias on Metal1 to Metal5 and Via1 to Via4 only.
   The supply grid, TopMetal1, TopMetal2 and their vias, the base layers and
   the pins stay as they are.
