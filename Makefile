@@ -263,8 +263,10 @@ signoff-full-deck: $(GDS)
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -D deck=full -j $(SIGNOFF_CORES) --only drc --out build/signoff/full-deck-$(REVISION)
 
 # Feed points of the IR analysis, from the routed supply straps
-signoff/power-$(REVISION).toml: $(ROUTED) signoff/power_sources.py
-	python3 signoff/power_sources.py $(LAYOUT_DIR)/9_final.def $@
+# A metal-only release keeps the supply grid of 1.0, so the points always
+# come from the 1.0 layout.
+signoff/power-$(REVISION).toml: build/$(REVISION)/9_final.odb signoff/power_sources.py
+	python3 signoff/power_sources.py build/$(REVISION)/9_final.def $@
 
 SIGNOFF_SCRIPTS := clock-check utilization-check topmetal2-check equiv-final scan-shift-final xcheck-final path-report
 
