@@ -90,8 +90,11 @@ stopped, and the mux gives D_1.0 OR (take AND NOT active AND NOT counted),
 the rule of the RTL. The inputs are the Q of ``intake.intake_valid``,
 ``intake.intake_counted`` and ``sequencer.active``, the synthesized net of
 ``intake_free`` (checked to be a NAND2 of ``intake_valid`` and the
-synthesized not-take net), and the register's 1.0 D net. One spare group
-holds the three gates.
+synthesized not-take net), and the register's 1.0 D net. The NAND2 and
+the NOR2 come from the spare group nearest the take logic and the mux from the
+group nearest the register, which may be the same group. The 1.0 event, whose
+path has the least slack, then keeps a short wire to the register, and the new
+term, with nearly 2 ns to spare, crosses the distance between the two.
 
 ID bit 8 (register ``registers.read_data[8]``, clocked by ``cfg_clk``)::
 

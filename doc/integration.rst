@@ -303,6 +303,45 @@ descriptors in and chips out, compared against a model, exercise every word.
 A march test of the macros is not possible through this path. If the chip's
 test plan needs one, the BIST ports must be brought out in a later revision.
 
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only change of release 1.0 in both revisions. It
+changes two things that software sees: ERR_DESC also counts every descriptor
+taken while the core is stopped, and ID bits 15:8 read the metal revision,
+0x01, so ID reads 0x0001_0120 in release 1.1 and 0x0001_0020 in release 1.0.
+A driver that reads ID can tell the releases apart. Fleurance-DCA interface,
+sections Stopping and starting and Registers, gives the exact rule.
+
+Every cell of release 1.0 keeps its master, its place and its orientation,
+and the supply grid, the pins and the clock tree are unchanged. Only these
+masks change over the block, so a chip that has committed its base layers
+re-releases them alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - Release 1.1
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - Changed on 18 nets in each revision
+   * - Every layer below Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - Unchanged
+
+The change uses six spare gates in each revision (see `Spare cells`_ for the
+names). The ERR_DESC patch uses a NAND2, a NOR2 and a mux: all three of group
+``spare_band_10`` in the base revision, and in the shrink revision the NAND2
+and NOR2 of ``spare_band_09`` and the mux of ``spare_band_10``. The ID patch
+uses two NAND2 gates and an inverter of ``spare_cfg_01`` in both revisions.
+The other groups, and the unused cells of these, stay free for later changes.
+
+The hand-off views of release 1.1 are committed under
+``handoff/1.1/REVISION`` and built by ``make RELEASE=1.1 views`` under
+``build/v1.1/REVISION``. The LEF abstract and the pin list equal those of
+release 1.0 apart from their title lines. The Liberty views differ in their
+timing tables, so a chip that has timed release 1.0 must time again with the
+release 1.1 views.
+
 Hand-off views
 --------------
 

@@ -42,14 +42,20 @@ set active [pin_net {sequencer.active$_DFFE_PP0P_} Q]
 set intake_free [checked_net _04825_ sg13g2_nand2_* [list $intake_valid 0 [find_net _02521_] 0]]
 
 # Build the ERR_DESC patch
-set error_gates {nand2_0 nor2_0 mux2_0}
-set error_pins [list [[find_inst $error_flop] findITerm D] [$intake_valid getFirstOutput] \
-  [$intake_free getFirstOutput] [$intake_counted getFirstOutput] [$active getFirstOutput]]
-set group [nearest_group [pins_centre $error_pins] $error_gates]
+# The take logic and the register stand up to 500 um apart in the shrink
+# revision. The NAND2 and NOR2 go to the group nearest the take logic, and
+# the mux to the group nearest the register, so that the 1.0 event, the
+# path with the least slack, keeps its short wire to D. The new term has
+# nearly 2 ns to spare and crosses the distance instead.
+set error_d [[find_inst $error_flop] findITerm D]
+set take_pins [list [$intake_valid getFirstOutput] [$intake_free getFirstOutput] \
+  [$intake_counted getFirstOutput]]
+set group [nearest_group [pins_centre $take_pins] {nand2_0 nor2_0}]
 set not_take [wire_gate [find_inst ${group}_nand2_0] [list A $intake_valid B $intake_free] Y eco_err_desc_not_take]
 set stopped_count [wire_gate [find_inst ${group}_nor2_0] [list A $not_take B $intake_counted] Y eco_err_desc_new_take]
+set group [nearest_group [pins_centre [list $error_d [$error_old getFirstOutput]]] {mux2_0}]
 set event [wire_gate [find_inst ${group}_mux2_0] [list A0 $stopped_count A1 $error_old S $active] X eco_err_desc_event]
-move_pin [[find_inst $error_flop] findITerm D] $event
+move_pin $error_d $event
 puts "eco: $error_flop/D now takes eco_err_desc_event"
 
 # Find the cut points of ID bit 8
