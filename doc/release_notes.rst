@@ -1,6 +1,82 @@
 Fleurance-DCA release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only change of release 1.0 in both revisions, made
+by an ECO on each revision's routed 1.0 database. It is commit @COMMIT@, and
+run @RUN@, ``make signoff`` with the release bars on a fresh clone of it,
+built and judged release 1.0 and release 1.1 of both revisions. Run r13
+recorded the figures that the release run holds release 1.1 to.
+
+What changed
+~~~~~~~~~~~~
+
+- ERR_DESC also counts every descriptor that the intake takes while the core
+  is stopped, once, whatever its fields. Release 1.0 dropped these without a
+  count. Fleurance-DCA interface, section Stopping and starting, gives the
+  exact edges.
+- ID bits 15:8 hold the metal revision, so ID reads 0x0001_0120 at
+  LANES = 32 (0x0001_0020 in release 1.0).
+
+Nothing else changes at the ports. The RTL, model and testbench changes are
+patches in ``eco/``, applied by make to a copy, so the release 1.0 sources
+still build release 1.0 unchanged.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+Each change is a small cone in front of one existing register, made of spare
+gates: a NAND2, a NOR2 and a mux before ``intake.desc_error_reg``, and two
+NAND2 gates and an inverter before ``registers.read_data[8]``. The ECO
+stage rewires them and routes the 18 nets that changed, holding every other
+net as it was. Fleurance-DCA release 1.1 ECO plan gives the logic and its
+derivation, and run r13 gives the cut points, the spares and the timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Shrink
+   * - Cells added, removed, moved or resized
+     - 0
+     - 0
+   * - Nets routed again (goal: 18 at most)
+     - 18
+     - 18
+   * - Masks changed
+     - Metal1 to Metal5, Via1 to Via4
+     - Metal1 to Metal5, Via1 to Via4
+   * - Spare gates used
+     - 3 in ``spare_band_10``, 3 in ``spare_cfg_01``
+     - 2 in ``spare_band_09``, 1 in ``spare_band_10``, 3 in ``spare_cfg_01``
+   * - Setup slack, worst mode and corner (1.0 in brackets)
+     - @SB@ (+0.797 ns)
+     - @SS@ (+0.705 ns)
+   * - Hold slack, worst mode and corner (1.0 in brackets)
+     - @HB@ (+0.057 ns)
+     - @HS@ (+0.052 ns)
+   * - Power at the workload, typical corner
+     - @PB@
+     - @PS@
+
+The committed hand-off views of release 1.1 are in ``handoff/1.1/REVISION``.
+Fleurance-DCA integration notes, section Release 1.1, say what a chip must
+take again.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 stand. In addition, four cases of the review of the
+ECO plan have no directed test: a descriptor waiting for a channel table
+page when the core stops (row U7 of the design review), the edge whose
+counter value a read returns (U12) and the end of a strobe-closed cell's
+dropping at a stop (U14). A read of ID held with ``rready`` low, or beside a
+write to ID, is not a directed case either (U13). The logic of both changes is proved equal to the
+patched RTL by the sign-off's equiv and rtl checks in every case.
+
 Release 1.0
 -----------
 
@@ -92,9 +168,9 @@ What was not run
 - No ATPG or fault coverage of the scan chains. The scan shift simulation
   shifts a pattern through every chain of each final netlist, and nothing
   more of test is checked.
-- No project fault entries, so the sign-off's fault check has nothing to
-  judge and reports N/A. Its levels check is N/A too, since the block is
-  flat, and so is its frozen check, since no ECO was made.
+- No project fault entries in release 1.0, so the sign-off's fault check has
+  nothing to judge there and reports N/A. Its levels check is N/A too, since
+  the block is flat, and so is its frozen check, since no ECO was made.
 - The kit's density rules, since the block has no metal fill. The chip fills
   the block's area.
 - No silicon. All figures come from the runs named.

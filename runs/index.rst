@@ -159,3 +159,23 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 989,478, 992,693
+   * - `r12 <r12_eco_first.rst>`_
+     - 776eb95
+     - both, release 1.1
+     - ECO sign-off, SIGNOFF PASS, shrink lost 0.36 ns on the new logic
+     - +0.797, +0.343
+     - 0
+     - +0.057, +0.052
+     - 0
+     - 0
+     - 989,478, 992,693
+   * - `r13 <r13_eco.rst>`_
+     - 8921f7f
+     - both, release 1.1
+     - ECO sign-off, SIGNOFF PASS, own checks pass, recorded
+     - +0.797, +0.704
+     - 0
+     - +0.057, +0.052
+     - 0
+     - 0
+     - 989,478, 992,693

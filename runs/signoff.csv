@@ -15,6 +15,22 @@ fleurance-base,slot_cycles_over_nominal,1.00085
 fleurance-base,synth_cells,34550
 fleurance-base,timed_endpoints,42120
 fleurance-base,wire_length_um,4.16432e+06
+fleurance-base-1.1,bench_lanes,32
+fleurance-base-1.1,bench_slot_cycles,30746
+fleurance-base-1.1,cell_area_um2,989478
+fleurance-base-1.1,core_area_um2,2.91354e+06
+fleurance-base-1.1,die_area_um2,2.99017e+06
+fleurance-base-1.1,excepted_endpoints,1344
+fleurance-base-1.1,exceptions,8
+fleurance-base-1.1,hold_slack_ns,0.056822
+fleurance-base-1.1,max_delays_ns,22.6428
+fleurance-base-1.1,period_ns,7.1428
+fleurance-base-1.1,power_mw,133.749
+fleurance-base-1.1,setup_slack_ns,0.796567
+fleurance-base-1.1,slot_cycles_over_nominal,1.00085
+fleurance-base-1.1,synth_cells,34693
+fleurance-base-1.1,timed_endpoints,42120
+fleurance-base-1.1,wire_length_um,4.16514e+06
 fleurance-shrink,bench_lanes,32
 fleurance-shrink,bench_slot_cycles,30746
 fleurance-shrink,cell_area_um2,992693
@@ -31,3 +47,19 @@ fleurance-shrink,slot_cycles_over_nominal,1.00085
 fleurance-shrink,synth_cells,34550
 fleurance-shrink,timed_endpoints,42120
 fleurance-shrink,wire_length_um,4.19195e+06
+fleurance-shrink-1.1,bench_lanes,32
+fleurance-shrink-1.1,bench_slot_cycles,30746
+fleurance-shrink-1.1,cell_area_um2,992693
+fleurance-shrink-1.1,core_area_um2,2.74215e+06
+fleurance-shrink-1.1,die_area_um2,2.81718e+06
+fleurance-shrink-1.1,excepted_endpoints,1344
+fleurance-shrink-1.1,exceptions,8
+fleurance-shrink-1.1,hold_slack_ns,0.052283
+fleurance-shrink-1.1,max_delays_ns,22.6428
+fleurance-shrink-1.1,period_ns,7.1428
+fleurance-shrink-1.1,power_mw,134.857
+fleurance-shrink-1.1,setup_slack_ns,0.704156
+fleurance-shrink-1.1,slot_cycles_over_nominal,1.00085
+fleurance-shrink-1.1,synth_cells,34693
+fleurance-shrink-1.1,timed_endpoints,42120
+fleurance-shrink-1.1,wire_length_um,4.19324e+06
