@@ -21,9 +21,17 @@ The revisions are signed off by that verdict alone. The figures below come
 from the closing run r10 of commit a69ec86, whose layouts run r11 rebuilt
 unchanged. Later commits change only documents and records.
 
-The RTL is frozen at commit 7d1c04c. The release notes (doc/release_notes.rst)
-list what each revision contains, its known limitations and what was not
-run. `runs/` keeps the record of every run that decided something.
+Release 1.1 of both revisions is a metal-only ECO of release 1.0, which
+counts descriptors taken while the core is stopped in ERR_DESC and reads the
+metal revision 0x01 in ID bits 15:8. Run r13 signed off both revisions of
+release 1.1 (SIGNOFF PASS for fleurance-base-1.1 and fleurance-shrink-1.1, own
+checks and pin comparison passing) and recorded their figures. The release
+run of release 1.1 is next.
+
+The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
+are patches in `eco/`. The release notes (doc/release_notes.rst) list what
+each release contains, its known limitations and what was not run. `runs/`
+keeps the record of every run that decided something.
 
 ## Targets and results
 
@@ -53,11 +61,26 @@ modes at the slow, typical and fast corners.
 The core is 2,159.04 x 1,349.46 um in the base revision and gives up 21 rows
 (79.38 um) in the shrink. West, east and south pins are the same in both.
 
+Release 1.1 keeps every figure above that the ECO does not touch (run r13):
+
+| Target | Limit | Base 1.1 | Shrink 1.1 |
+|---|---|---|---|
+| Cells added, removed, moved or resized | 0 | 0 | 0 |
+| Nets routed again | 18 at most (the ECO plan) | 18 | 18 |
+| Masks above Metal5, pins, placement, base layers, clock tree | unchanged | unchanged | unchanged |
+| Setup slack | 0 ns or more | +0.797 ns | +0.704 ns |
+| Hold slack | 0 ns or more | +0.057 ns | +0.052 ns |
+| Worst setup path through the new logic | | +1.639 ns | +1.612 ns |
+| Power at the workload, typical corner | | 133.7 mW | 134.9 mW |
+| Coverage, mutants (patched RTL) | 90%; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30, 20 of 20 | |
+
 ## Hand-off views
 
 Each revision's LEF abstract, Liberty views and pin list are committed under
-`handoff/REVISION`, and the sign-off's rebuilt check holds them equal to the
-ones that the layout builds. The other views are built only. Fleurance-DCA
+`handoff/REVISION` for release 1.0 and `handoff/1.1/REVISION` for release
+1.1, and the sign-off's rebuilt check holds them equal to the ones that the
+layout builds. Release 1.1's views are built under `build/v1.1/REVISION` by
+the same targets with `RELEASE=1.1`. The other views are built only. Fleurance-DCA
 integration notes (doc/integration.rst) describe how to use them.
 
 | View | Committed | Built | Make target |
@@ -83,15 +106,19 @@ integration notes (doc/integration.rst) describe how to use them.
 - The IR analysis assumes the chip's TopMetal2 grid given in the integration
   notes (straps every 150 um on each rail).
 - LANES = 16 is simulated at RTL only (see below), not laid out or signed off.
-- The sign-off's frozen, levels and fault checks have nothing to judge and
-  report N/A: there is no ECO, the block is flat, and the project lists no
-  faults of its own.
+- The sign-off's levels check has nothing to judge (the block is flat). In
+  release 1.0 its frozen and fault checks are N/A too; release 1.1 has a
+  frozen table and plants the release 1.0 RTL as a fault.
+- Four cases of the review of the release 1.1 plan have no directed bench
+  test (rows U7, U12, U13 in part and U14 of the design review). The ECO's
+  logic is proved equal to the patched RTL.
 
 ## Using the repository
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
-sign-off command's lock, design, bench, coverage and mutant checks, the
-testbench at 16 lanes, synthesis, the layout of the base revision through
+sign-off command's lock, design, bench, coverage and mutant checks on the RTL
+of release 1.0 and on the patched RTL of release 1.1, the testbench at 16
+lanes, synthesis, the layout of the base revision through
 placement, equivalence of the placed
 netlist with the RTL, the early sign-off of the placed layout, the floorplan
 and scan check, the four-state reset check and the scan shift simulation,
@@ -99,7 +126,9 @@ and it ends with a line `N passed, N failed`. It takes a few minutes.
 
 `make signoff` builds both revisions from a clean checkout to GDS and the
 hand-off views, runs the sign-off command on each, runs the project's own
-checks of the routed layouts and compares the pins of the two revisions.
+checks of the routed layouts and compares the pins of the two revisions. It
+then does the same for release 1.1, whose ECO stages (`eco/rewire.tcl` and
+`eco/reroute.tcl`) start from the routed release 1.0 databases.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
 `make signoff-full-deck REVISION=...` runs the kit's full design rule deck.
 Every result lies below `build/`, and a step is redone when the content of its
@@ -112,7 +141,10 @@ inputs changes.
 | `make views REVISION=base` | Routed layout, GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin list in `build/base/views/` |
 | `make handoff REVISION=base` | LEF, Liberty per corner and pin list with their titles in `build/base/handoff/` |
 | `make path-report REVISION=base` | Worst paths and the worst endpoint of each class in `build/base/reports/` |
-| `make signoff` | Both revisions, sign-off and own checks |
+| `make signoff` | Both revisions of both releases, sign-off and own checks |
+| `make RELEASE=1.1 views REVISION=base` | The release 1.1 ECO and its views in `build/v1.1/base/` |
+| `make RELEASE=1.1 eco-paths REVISION=base` | Worst paths through the rewired spare gates |
+| `make signoff-function-1.1` | Function checks of the patched RTL |
 | `make bench-lanes16` | The testbench with the top at 16 lanes |
 
 The project needs the machine's `signoff` command, which is its sign-off:
@@ -152,9 +184,10 @@ were given by `make bench-lanes16` at commit 71a96d0.
 | `model/`, `tb/`, `tests/cases/` | Reference model, self-checking testbench, known-answer cases of the encoder |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | Layout stages, from floorplan to finished views |
+| `eco/` | Release 1.1: RTL, model and bench patches, ECO stages and their make include |
 | `checks/` | Own checks: floorplan and scan targets, clocks, utilization, pins, TopMetal2, scan shift, reset |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of layout runs and a record of each run that decided something |
-| `handoff/` | Committed hand-off views of each revision, generated by `make handoff` |
+| `handoff/` | Committed hand-off views of each revision and release, generated by `make handoff` |
 | `tools/` | Tool command lines, the synthesis script and hooks |
