@@ -15,6 +15,11 @@ edge. What you see at the ports and through the registers is specified in
 Fleurance-DCA interface, and this document does not repeat it. How the block
 fits into the chip is in Fleurance-DCA integration notes.
 
+This document describes release 1.0. Release 1.1 changes two registers' inputs
+by a metal-only ECO of each revision, with spare gates; Fleurance-DCA release
+1.1 ECO plan gives the logic, and its RTL is release 1.0's with the patches in
+``eco/``.
+
 Units
 -----
 
