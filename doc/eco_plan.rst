@@ -1,5 +1,5 @@
-Release 1.1 ECO plan
-====================
+Fleurance-DCA release 1.1 ECO plan
+==================================
 
 Release 1.1 makes two functional changes to both revisions by a metal-only
 ECO on each revision's routed release 1.0 database. The base layers of 1.0
