@@ -179,3 +179,13 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 989,478, 992,693
+   * - `r14 <r14_release_attempt.rst>`_
+     - f589b9f
+     - base, release 1.0
+     - release run stopped, the LVS extractor crashed
+     - +0.797
+     - 0
+     - +0.057
+     - 0
+     -
+     - 989,478
