@@ -91,3 +91,7 @@ $(LAYOUT_DIR)/reports/eco-paths-%.txt: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/v
 	    || { tail -20 $@.log >&2; echo "eco paths: $* failed" >&2; exit 1; }
 	@sed -n '/^eco_paths: through/,$$p' $@.log > $@
 	@grep -E '^eco_paths: through|slack' $@
+
+# Picture of the rerouted nets for the README
+eco-picture: $(LAYOUT_DIR)/9_final.odb eco/picture.tcl
+	REVISION=$(REVISION) IMAGE=doc/eco_$(REVISION).png $(OPENROAD) eco/picture.tcl

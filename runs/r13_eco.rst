@@ -67,6 +67,9 @@ and ``_1`` in the base revision, ``spare_band_09_tielo_0`` and
 ``spare_band_10_tielo_1`` in the shrink, and ``spare_cfg_01_tielo_0`` and
 ``_1`` in both).
 
+``doc/eco_base.png`` and ``doc/eco_shrink.png`` (``make RELEASE=1.1
+eco-picture``) show the 18 nets over each revision's placement.
+
 A run of the frozen check with every metal layer held gave the nets that
 changed on each mask. TopVia1, TopMetal1, TopVia2 and TopMetal2 did not
 change, and neither did the pins, the outline, the placement, the base

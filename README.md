@@ -61,7 +61,15 @@ modes at the slow, typical and fast corners.
 The core is 2,159.04 x 1,349.46 um in the base revision and gives up 21 rows
 (79.38 um) in the shrink. West, east and south pins are the same in both.
 
-Release 1.1 keeps every figure above that the ECO does not touch (run r13):
+Release 1.1 keeps every figure above that the ECO does not touch (run r13).
+The picture shows the 18 nets that the ECO routed in the shrink revision over
+its placement (`make RELEASE=1.1 eco-picture REVISION=shrink`): the take logic
+in the band at the lower left, the ERR_DESC register to its right, the
+sequencer's active register and ID bit 8 beside cfg_regs at the top of the
+spine.
+
+![Release 1.1, shrink revision, rerouted nets](doc/eco_shrink.png)
+
 
 | Target | Limit | Base 1.1 | Shrink 1.1 |
 |---|---|---|---|
