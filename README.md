@@ -63,10 +63,12 @@ The core is 2,159.04 x 1,349.46 um in the base revision and gives up 21 rows
 
 Release 1.1 keeps every figure above that the ECO does not touch (run r13).
 The picture shows the 18 nets that the ECO routed in the shrink revision over
-its placement (`make RELEASE=1.1 eco-picture REVISION=shrink`): the take logic
-in the band at the lower left, the ERR_DESC register to its right, the
-sequencer's active register and ID bit 8 beside cfg_regs at the top of the
-spine.
+its placement (`make RELEASE=1.1 eco-picture REVISION=shrink`). The ERR_DESC
+patch lies in the band at the bottom, between the take logic on the left and
+the register; the ID patch lies beside cfg_regs at the top of the spine. The
+long wire up the spine is the sequencer's active net, which the ERR_DESC patch
+joins and which was routed again whole, its branch to the STATUS register
+included.
 
 ![Release 1.1, shrink revision, rerouted nets](doc/eco_shrink.png)
 
