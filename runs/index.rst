@@ -189,3 +189,13 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      -
      - 989,478
+   * - `r15 <r15_release_attempt.rst>`_
+     - 4d7dada
+     - base, release 1.0
+     - release run stopped, the LVS extractor crashed without HOME
+     - +0.797
+     - 0
+     - +0.057
+     - 0
+     -
+     - 989,478

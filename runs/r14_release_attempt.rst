@@ -12,8 +12,8 @@ sign-off run passed every check it had finished but one:
 The layout extractor that the sign-off runs for LVS crashed with a
 segmentation fault while it read its start-up file, before it read the GDS.
 The same command, run by hand on a copy of the same GDS and script, read the
-layout and finished its extraction (``SCRIPT FINISHED``, exit 0). The crash
-is the tool's, on an input that it then read, and the release bars allow no
-error, so the run was stopped after 11 minutes, before the shrink revision
-and release 1.1, and run r15 started on a fresh clone with nothing else
-running. The CI run beside it passed, 10 of 10 checks in 285 s.
+layout and finished its extraction (``SCRIPT FINISHED``, exit 0). The run was
+stopped after 11 minutes, before the shrink revision and release 1.1, and run
+r15 started on a fresh clone with nothing else running. Run r15 found the
+cause: the hand-run command had a HOME, the release run had none. The CI run
+beside r14 passed, 10 of 10 checks in 285 s.
