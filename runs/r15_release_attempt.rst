@@ -12,8 +12,8 @@ passed, and the sign-off's LVS failed as in run r14:
 By hand, the extractor's command from the run's folder crashed the same way
 (exit 139 at the same line) when started with HOME unset, and read the GDS
 and extracted it when started with HOME set, to an empty string or to a
-folder. The extractor looks for a start-up file in the home folder after the
-kit's, and does not survive a missing HOME. The run was stopped after 14
+folder. The extractor thus crashes at start-up, after it has processed the
+kit's start-up file, whenever HOME is unset. The run was stopped after 14
 minutes. Run r16 started on a fresh clone with HOME set to a new, empty
 folder, which is the empty HOME that the release run asks for. CI runs no
 LVS, so it is not affected.
