@@ -142,7 +142,9 @@ then does the same for release 1.1, whose ECO stages (`eco/rewire.tcl` and
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
 `make signoff-full-deck REVISION=...` runs the kit's full design rule deck.
 Every result lies below `build/`, and a step is redone when the content of its
-inputs changes.
+inputs changes. `make signoff` needs HOME to be set, if only to an empty
+folder: the layout extractor that the sign-off runs for LVS crashes at
+start-up without it (runs r14 and r15).
 
 | Target | What it builds or checks |
 |---|---|
