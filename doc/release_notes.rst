@@ -5,10 +5,13 @@ Release 1.1
 -----------
 
 Release 1.1 is a metal-only change of release 1.0 in both revisions, made
-by an ECO on each revision's routed 1.0 database. It is commit @COMMIT@, and
-run @RUN@, ``make signoff`` with the release bars on a fresh clone of it,
-built and judged release 1.0 and release 1.1 of both revisions. Run r13
-recorded the figures that the release run holds release 1.1 to.
+by an ECO on each revision's routed 1.0 database. It is commit 4d7dada, and
+run r16, ``make signoff`` with the release bars on a fresh clone of it,
+built and judged release 1.0 and release 1.1 of both revisions: SIGNOFF PASS
+for fleurance-base, fleurance-shrink, fleurance-base-1.1 and
+fleurance-shrink-1.1, with the project's own checks of all four layouts and
+both pin comparisons passing. It took 54 minutes. Run r13 recorded the
+figures that the release run holds release 1.1 to.
 
 What changed
 ~~~~~~~~~~~~
@@ -53,14 +56,14 @@ derivation, and run r13 gives the cut points, the spares and the timing.
      - 3 in ``spare_band_10``, 3 in ``spare_cfg_01``
      - 2 in ``spare_band_09``, 1 in ``spare_band_10``, 3 in ``spare_cfg_01``
    * - Setup slack, worst mode and corner (1.0 in brackets)
-     - @SB@ (+0.797 ns)
-     - @SS@ (+0.705 ns)
+     - +0.797 ns (+0.797 ns)
+     - +0.704 ns (+0.705 ns)
    * - Hold slack, worst mode and corner (1.0 in brackets)
-     - @HB@ (+0.057 ns)
-     - @HS@ (+0.052 ns)
-   * - Power at the workload, typical corner
-     - @PB@
-     - @PS@
+     - +0.057 ns (+0.057 ns)
+     - +0.052 ns (+0.052 ns)
+   * - Power at the workload, typical corner (1.0 in brackets)
+     - 133.7 mW (133.7)
+     - 134.9 mW (134.9)
 
 The committed hand-off views of release 1.1 are in ``handoff/1.1/REVISION``.
 Fleurance-DCA integration notes, section Release 1.1, say what a chip must

@@ -199,3 +199,13 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      -
      - 989,478
+   * - `r16 <r16_release.rst>`_
+     - 4d7dada
+     - both, releases 1.0 and 1.1
+     - release run of release 1.1, SIGNOFF PASS with --release at all four
+     - +0.797, +0.705; 1.1: +0.797, +0.704
+     - 0
+     - +0.057, +0.052 (both releases)
+     - 0
+     - 0
+     - 989,478, 992,693

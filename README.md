@@ -23,10 +23,14 @@ unchanged. Later commits change only documents and records.
 
 Release 1.1 of both revisions is a metal-only ECO of release 1.0, which
 counts descriptors taken while the core is stopped in ERR_DESC and reads the
-metal revision 0x01 in ID bits 15:8. Run r13 signed off both revisions of
-release 1.1 (SIGNOFF PASS for fleurance-base-1.1 and fleurance-shrink-1.1, own
-checks and pin comparison passing) and recorded their figures. The release
-run of release 1.1 is next.
+metal revision 0x01 in ID bits 15:8. It is commit 4d7dada. Run r16, `make
+signoff` with the release bars on a fresh clone of that commit with nothing
+open, gave SIGNOFF PASS for fleurance-base, fleurance-shrink,
+fleurance-base-1.1 and fleurance-shrink-1.1, and the project's own checks of
+all four layouts and both pin comparisons passed. It rebuilt the release 1.0
+layouts byte for byte. Release 1.1's figures come from run r13, which
+recorded them and whose layouts run r16 rebuilt unchanged. Later commits
+change only documents and records.
 
 The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
 are patches in `eco/`. The release notes (doc/release_notes.rst) list what
