@@ -19,7 +19,8 @@ open, gave SIGNOFF PASS for fleurance-base and for fleurance-shrink, and the
 project's own checks of both routed layouts and the pin comparison passed.
 The revisions are signed off by that verdict alone. The figures below come
 from the closing run r10 of commit a69ec86, whose layouts run r11 rebuilt
-unchanged. Later commits change only documents and records.
+unchanged. The commits of release 1.1 leave the sources of release 1.0 as
+they are, and run r16 rebuilt its layouts byte for byte.
 
 Release 1.1 of both revisions is a metal-only ECO of release 1.0, which
 counts descriptors taken while the core is stopped in ERR_DESC and reads the
