@@ -285,8 +285,9 @@ Stopping and starting
 The core runs while it is active. It becomes active at a slot strobe while
 CTRL.enable is 1, and it stops when CTRL.enable is 0 or after a ``clk_core``
 reset. When it stops, the cell being swept is finished and sent, and the open
-cell and any closed cell waiting to be swept are discarded, and so is the
-dropping of a cell that a strobe closed. While it is stopped, descriptors are
+cell and any closed cell waiting to be swept are discarded. The dropping of
+the remaining descriptors of a cell that a strobe closed ends as well. While
+it is stopped, descriptors are
 accepted, dropped and counted in ERR_DESC, so that the scheduler is never
 blocked and can see what it sent in vain. Cells from before the stop are
 therefore never sent later.
