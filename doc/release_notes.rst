@@ -72,7 +72,9 @@ take again.
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-Those of release 1.0 stand. In addition, four cases of the review of the
+Those of release 1.0 stand. The kit's extra design rules, which the release
+bars leave out, ran on both revisions' release 1.1 GDS with no marker (run
+r17). In addition, four cases of the review of the
 ECO plan have no directed test: a descriptor waiting for a channel table
 page when the core stops (row U7 of the design review), the edge whose
 counter value a read returns (U12) and the end of a strobe-closed cell's

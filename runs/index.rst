@@ -209,3 +209,13 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 989,478, 992,693
+   * - `r17 <r17_full_deck_1_1.rst>`_
+     - 110c212
+     - both, release 1.1
+     - full rule deck on the release 1.1 GDS, no marker
+     -
+     -
+     -
+     -
+     - 0
+     -

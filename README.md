@@ -54,7 +54,7 @@ modes at the slow, typical and fast corners.
 | Clock insertion delay, both clocks, slow corner | 3.0 ns at most | 1.91 ns | 1.97 ns |
 | Static IR drop per rail | 3% at most | 0.12% | 0.13% |
 | DRC (release set) and LVS | no marker | 0, LVS pass | 0, LVS pass |
-| DRC with the kit's extra rules | no marker | 0 (run r07) | 0 (run r07) |
+| DRC with the kit's extra rules | no marker | 0 (run r07; release 1.1: run r17) | 0 (run r07; release 1.1: run r17) |
 | Workload, 48 cells of 8 channels | 31,088 cycles (1.012 of 30,720) | 30,746 cycles (1.0008) | same netlist |
 | First-beat latency | 12 + n cycles | 11 + n | same netlist |
 | Line and branch coverage | 90% | 100%, 100% | |
