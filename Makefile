@@ -26,17 +26,32 @@ HANDOFF_RETITLE :=
 EQUIV_FINAL := final-$(REVISION)
 EQUIV_VIA := build/base/fleurance_scan.v
 
+FLOW_DIR := flow
+CONSTRAINTS_DIR := constraints
+CHECKS_SRC := checks
+PICTURE_PREFIX := doc/layout_
+SIGNOFF_EXTRAS :=
+LAYOUT_KIND := full
+
 # Release
-# Release 1.0 is built from the sources. A later release is a metal-only ECO
-# of the routed 1.0 database, built under build/vRELEASE from sources that
-# eco/ patches (see eco/eco.mk).
-RELEASE ?= 1.0
-ifneq ($(RELEASE),1.0)
+# Release 1.0 is built from the sources at the top. Release 1.1 is a
+# metal-only ECO of the routed 1.0 database (see eco/eco.mk), and release 2.0
+# a new layout of sources that release2/ changes (see release2/release.mk).
+# Both are built under build/vRELEASE. The newest release is the default.
+RELEASES := 1.0 1.1 2.0
+RELEASE ?= 2.0
+ifeq ($(filter $(RELEASE),$(RELEASES)),)
+$(error RELEASE must be one of $(RELEASES), not '$(RELEASE)')
+endif
+ifeq ($(RELEASE),1.1)
 include eco/eco.mk
+endif
+ifeq ($(RELEASE),2.0)
+include release2/release.mk
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: all lint synth layout routed views handoff handoff-install picture path-report signoff signoff-run signoff-full-deck signoff-revision clock-check utilization-check topmetal2-check pin-compare equiv-final equiv equiv-synth early floorplan-check signoff-function ci FORCE
+.PHONY: all lint synth layout routed views handoff handoff-install picture path-report signoff signoff-run signoff-full-deck signoff-revision clock-check utilization-check topmetal2-check pin-compare equiv-final equiv equiv-synth early floorplan-check signoff-function release-sources ci FORCE
 
 all: layout
 
@@ -70,13 +85,13 @@ build/lint/passed: build/lint/inputs.sha256
 # Synthesis
 synth: $(SYNTH_DIR)/fleurance.v
 
-$(SYNTH_DIR)/inputs.sha256: $(RTL) constraints/func.sdc $(SYNTH_SCRIPT) FORCE
-	$(call content_stamp,$(RTL) constraints/func.sdc $(SYNTH_SCRIPT),$(SYNTH_VERSION) LANES=$(LANES))
+$(SYNTH_DIR)/inputs.sha256: $(RTL) $(CONSTRAINTS_DIR)/func.sdc $(SYNTH_SCRIPT) FORCE
+	$(call content_stamp,$(RTL) $(CONSTRAINTS_DIR)/func.sdc $(SYNTH_SCRIPT),$(SYNTH_VERSION) LANES=$(LANES))
 
 $(SYNTH_DIR)/fleurance.v: $(SYNTH_DIR)/inputs.sha256
 	@test -n "$(RTL)" || { echo "synth: no RTL in rtl/" >&2; exit 1; }
 	@echo "synth: $(words $(RTL)) RTL files at LANES=$(LANES), log in $(SYNTH_DIR)/synth.log"
-	@$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(LANES) constraints/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	@$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(LANES) $(CONSTRAINTS_DIR)/func.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { grep -E 'ERROR|Error' $(SYNTH_DIR)/synth.log >&2; echo "synth: failed" >&2; exit 1; }
 	@$(SYNTH_NOTES) $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/summary.txt
@@ -90,21 +105,21 @@ $(SYNTH_DIR)/fleurance.v: $(SYNTH_DIR)/inputs.sha256
 STAGES_base := 1_floorplan 2_scan_replace 3_pdn 4_scan 5_placed
 STAGES_shrink := 1_floorplan 3_pdn 5_placed
 STAGES_late := 6_cts 7_route 8_eco 9_final
-SCRIPT_1_floorplan := flow/floorplan.tcl
-SCRIPT_2_scan_replace := flow/scan_replace.tcl
-SCRIPT_3_pdn := flow/pdn.tcl
-SCRIPT_4_scan := flow/scan_stitch.tcl
-SCRIPT_5_placed := flow/place.tcl
-SCRIPT_6_cts := flow/cts.tcl
-SCRIPT_7_route := flow/route.tcl
-SCRIPT_8_eco := flow/eco.tcl
-SCRIPT_9_final := flow/finish.tcl
+SCRIPT_1_floorplan := $(FLOW_DIR)/floorplan.tcl
+SCRIPT_2_scan_replace := $(FLOW_DIR)/scan_replace.tcl
+SCRIPT_3_pdn := $(FLOW_DIR)/pdn.tcl
+SCRIPT_4_scan := $(FLOW_DIR)/scan_stitch.tcl
+SCRIPT_5_placed := $(FLOW_DIR)/place.tcl
+SCRIPT_6_cts := $(FLOW_DIR)/cts.tcl
+SCRIPT_7_route := $(FLOW_DIR)/route.tcl
+SCRIPT_8_eco := $(FLOW_DIR)/eco.tcl
+SCRIPT_9_final := $(FLOW_DIR)/finish.tcl
 LAYOUT_START_base := $(SYNTH_DIR)/fleurance.v
-LAYOUT_START_shrink := build/base/fleurance_scan.v
-LAYOUT_SHARED := flow/settings.tcl flow/netlist.tcl flow/regions.tcl flow/spares.tcl \
-    constraints/func.sdc constraints/shift.sdc
+LAYOUT_START_shrink := $(LAYOUT_ROOT)/base/fleurance_scan.v
+LAYOUT_SHARED := $(addprefix $(FLOW_DIR)/,settings.tcl netlist.tcl regions.tcl spares.tcl) \
+    $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
 LAYOUT_STAGES := $(STAGES_$(REVISION))
-LATE_SHARED := flow/scenes.tcl tools/hooks/cts.tcl
+LATE_SHARED := $(FLOW_DIR)/scenes.tcl tools/hooks/cts.tcl
 LAYOUT_FINAL := $(LAYOUT_DIR)/$(lastword $(LAYOUT_STAGES)).odb
 PLACED_DEF := $(LAYOUT_DIR)/$(lastword $(LAYOUT_STAGES)).def
 PLACED_NETLIST := $(LAYOUT_DIR)/$(lastword $(LAYOUT_STAGES)).v
@@ -120,7 +135,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 	@test -s $$@ || { echo "layout: $(1) wrote no $$@" >&2; exit 1; }
 endef
 
-ifeq ($(RELEASE),1.0)
+ifeq ($(LAYOUT_KIND),full)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage),$(if $(previous),$(LAYOUT_DIR)/$(previous).odb,$(LAYOUT_START_$(REVISION)))))$(eval previous := $(stage)))
 $(foreach stage,$(STAGES_late),$(eval $(call layout_stage,$(stage),$(LAYOUT_DIR)/$(previous).odb $(LATE_SHARED)))$(eval previous := $(stage)))
 else
@@ -128,9 +143,9 @@ $(foreach stage,$(ECO_STAGES),$(eval SCRIPT_$(stage) := $(ECO_SCRIPT_$(stage))))
 $(foreach stage,$(ECO_STAGES),$(eval $(call layout_stage,$(stage),$(if $(previous),$(LAYOUT_DIR)/$(previous).odb,$(ECO_START)) $(LATE_SHARED) $(ECO_SHARED)))$(eval previous := $(stage)))
 endif
 
-ifeq ($(REVISION),shrink)
+ifeq ($(LAYOUT_KIND)-$(REVISION),full-shrink)
 $(LAYOUT_START_shrink):
-	$(MAKE) --no-print-directory REVISION=base build/base/4_scan.odb
+	$(MAKE) --no-print-directory RELEASE=$(RELEASE) REVISION=base $(LAYOUT_ROOT)/base/4_scan.odb
 endif
 
 layout: $(LAYOUT_FINAL)
@@ -138,7 +153,7 @@ layout: $(LAYOUT_FINAL)
 # Open tools
 KLAYOUT := QT_QPA_PLATFORM=offscreen klayout -zz
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
-GDS_MERGE = $(KLAYOUT) -r flow/gds_merge.py
+GDS_MERGE = $(KLAYOUT) -r $(FLOW_DIR)/gds_merge.py
 
 # Routed layout and hand-off views
 # Each corner's Liberty is written in a session of its own, so that no view
@@ -148,12 +163,12 @@ CORNERS := slow typical fast
 ROUTED := $(LAYOUT_DIR)/9_final.odb
 GDS := $(LAYOUT_DIR)/fleurance.gds
 
-$(VIEWS)/fleurance_%.lib: $(ROUTED) flow/liberty.tcl
+$(VIEWS)/fleurance_%.lib: $(ROUTED) $(FLOW_DIR)/liberty.tcl
 	@echo "views: Liberty at the $* corner of the $(REVISION) revision"
-	@CORNER=$* REVISION=$(REVISION) $(call PNR_LOGGED,$(LAYOUT_DIR)/liberty_$*.log,flow/liberty.tcl) > /dev/null 2>&1 \
+	@CORNER=$* REVISION=$(REVISION) $(call PNR_LOGGED,$(LAYOUT_DIR)/liberty_$*.log,$(FLOW_DIR)/liberty.tcl) > /dev/null 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/liberty_$*.log >&2; echo "views: Liberty $* failed" >&2; exit 1; }
 
-$(GDS): $(ROUTED) flow/gds_merge.py
+$(GDS): $(ROUTED) $(FLOW_DIR)/gds_merge.py
 	@echo "views: GDS of the $(REVISION) revision"
 	$(GDS_MERGE) -rd def_file=$(LAYOUT_DIR)/9_final.def -rd gds_file=$@
 
@@ -169,9 +184,9 @@ HANDOFF_BUILT := $(LAYOUT_DIR)/handoff
 $(VIEWS)/fleurance.lef $(VIEWS)/fleurance_pins.txt: $(ROUTED)
 	@test -s $@ || { echo "views: the final stage wrote no $@" >&2; exit 1; }
 
-$(HANDOFF_BUILT)/%: $(VIEWS)/% flow/handoff.tcl
+$(HANDOFF_BUILT)/%: $(VIEWS)/% $(FLOW_DIR)/handoff.tcl
 	@mkdir -p $(@D)
-	@tclsh flow/handoff.tcl $(REVISION) $< $@
+	@tclsh $(FLOW_DIR)/handoff.tcl $(REVISION) $< $@
 	$(HANDOFF_RETITLE)
 
 handoff: $(addprefix $(HANDOFF_BUILT)/,$(HANDOFF_VIEWS))
@@ -181,8 +196,8 @@ handoff-install: handoff
 	cp $(addprefix $(HANDOFF_BUILT)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
 
 # Small picture of the routed layout for the README
-picture: $(ROUTED) flow/picture.tcl
-	REVISION=$(REVISION) STAGE=9_final WIDTH=720 IMAGE=doc/layout_$(REVISION).png $(OPENROAD) flow/picture.tcl
+picture: $(ROUTED) $(FLOW_DIR)/picture.tcl
+	REVISION=$(REVISION) STAGE=9_final WIDTH=720 IMAGE=$(PICTURE_PREFIX)$(REVISION).png $(OPENROAD) $(FLOW_DIR)/picture.tcl
 
 views: $(GDS) $(foreach corner,$(CORNERS),$(VIEWS)/fleurance_$(corner).lib)
 
@@ -220,23 +235,23 @@ build/equiv/$(EQUIV_FINAL).passed: $(ROUTED) $(EQUIV_VIA) tools/equiv.sh tools/e
 clock-check: $(ROUTED)
 	@for mode in func shift; do for corner in $(CORNERS); do \
 	    echo "clock check: $$mode at $$corner"; \
-	    CORNER=$$corner MODE=$$mode REVISION=$(REVISION) $(PNR) checks/clock_check.tcl || exit 1; \
+	    CORNER=$$corner MODE=$$mode REVISION=$(REVISION) $(PNR) $(CHECKS_SRC)/clock_check.tcl || exit 1; \
 	done; done
 
 utilization-check: $(ROUTED)
-	UTILIZATION_STAGE=placed REVISION=$(REVISION) $(PNR) checks/utilization.tcl
-	UTILIZATION_STAGE=routed REVISION=$(REVISION) $(PNR) checks/utilization.tcl
+	UTILIZATION_STAGE=placed REVISION=$(REVISION) $(PNR) $(CHECKS_SRC)/utilization.tcl
+	UTILIZATION_STAGE=routed REVISION=$(REVISION) $(PNR) $(CHECKS_SRC)/utilization.tcl
 
 # Worst paths and the worst endpoint of each class, for the run records
-PATH_REPORTS := setup-func-slow hold-shift-fast hold-func-fast
+PATH_REPORTS ?= setup-func-slow hold-shift-fast hold-func-fast
 
 path-report: $(foreach report,$(PATH_REPORTS),$(LAYOUT_DIR)/reports/paths-$(report).txt)
 
-$(LAYOUT_DIR)/reports/paths-%.txt: $(ROUTED) $(VIEWS)/fleurance_slow.lib $(VIEWS)/fleurance_fast.lib flow/path_report.tcl
+$(LAYOUT_DIR)/reports/paths-%.txt: $(ROUTED) $(VIEWS)/fleurance_slow.lib $(VIEWS)/fleurance_fast.lib $(FLOW_DIR)/path_report.tcl
 	@mkdir -p $(@D)
 	@echo "path report: $* of the $(REVISION) revision"
 	@set -- $(subst -, ,$*); CHECK=$$1 MODE=$$2 CORNER=$$3 REVISION=$(REVISION) \
-	    $(PNR) flow/path_report.tcl > $@.log 2>&1 \
+	    $(PNR) $(FLOW_DIR)/path_report.tcl > $@.log 2>&1 \
 	    || { tail -20 $@.log >&2; echo "path report: $* failed" >&2; exit 1; }
 	@sed -n '/^Startpoint:/,$$p' $@.log > $@
 	@grep -A6 '^class ' $@
@@ -284,19 +299,19 @@ signoff-revision:
 	test $$failed -eq 0
 
 # Both revisions, then the pin comparison between them
-# Release 1.0 comes first, since each later release is an ECO of its routed
-# databases.
-ECO_RELEASES := 1.1
-
+# A release may add checks of its own after these.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory REVISION=base signoff-revision || status=1; \
-	$(MAKE) --no-print-directory REVISION=shrink signoff-revision || status=1; \
-	$(MAKE) --no-print-directory pin-compare || status=1; \
-	for release in $(ECO_RELEASES); do \
-	    $(MAKE) --no-print-directory RELEASE=$$release REVISION=base signoff-revision || status=1; \
-	    $(MAKE) --no-print-directory RELEASE=$$release REVISION=shrink signoff-revision || status=1; \
-	    $(MAKE) --no-print-directory RELEASE=$$release pin-compare || status=1; \
+	$(MAKE) --no-print-directory RELEASE=$(RELEASE) REVISION=base signoff-revision || status=1; \
+	$(MAKE) --no-print-directory RELEASE=$(RELEASE) REVISION=shrink signoff-revision || status=1; \
+	$(MAKE) --no-print-directory RELEASE=$(RELEASE) pin-compare || status=1; \
+	for extra in $(SIGNOFF_EXTRAS); do \
+	    echo "signoff: $$extra of release $(RELEASE)"; \
+	    if $(MAKE) --no-print-directory RELEASE=$(RELEASE) $$extra; then \
+	        echo "signoff: PASS $$extra"; \
+	    else \
+	        status=1; echo "signoff: FAIL $$extra"; \
+	    fi; \
 	done; \
 	exit $$status
 
@@ -306,21 +321,24 @@ early: $(LAYOUT_FINAL)
 
 # Floorplan and scan targets
 floorplan-check: $(LAYOUT_FINAL)
-	REVISION=$(REVISION) PLACED_DEF=$(PLACED_DEF) $(PNR) checks/floorplan_check.tcl
+	REVISION=$(REVISION) PLACED_DEF=$(PLACED_DEF) $(PNR) $(CHECKS_SRC)/floorplan_check.tcl
 
 # Bench and design description
 # The goals are left to make signoff, since the outline's die area is measured
 # only on a layout.
-signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) --only lock,design,bench,coverage,mutants --out build/signoff/function
+signoff-function: release-sources
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) --only lock,design,bench,coverage,mutants --out build/signoff/function-$(RELEASE)
 
 signoff-function-%:
-	$(MAKE) --no-print-directory RELEASE=$* eco-sources
-	signoff run signoff/fleurance-$*.toml -D revision=$(REVISION) --only lock,design,bench,coverage,mutants --out build/signoff/function-$*
+	$(MAKE) --no-print-directory RELEASE=$* signoff-function
+
+ifeq ($(RELEASE),1.0)
+release-sources:
+endif
 
 # Continuous integration
 # Every check runs even after one has failed, and the last line counts them.
-CI_CHECKS := signoff-function signoff-function-1.1 bench-lanes16 synth layout equiv early floorplan-check xcheck scan-shift
+CI_CHECKS := signoff-function-1.0 signoff-function-1.1 signoff-function-2.0 bench-lanes16 synth layout equiv early floorplan-check xcheck scan-shift
 
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \

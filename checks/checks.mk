@@ -3,16 +3,16 @@
 include tools/sim.mk
 
 CHECKS_DIR ?= build/checks
-SCAN_NETLIST := build/base/fleurance_scan.v
-SCAN_SHIFT = SIM_RUN='$(SIM_RUN)' python3 checks/scan_shift.py
-XCHECK = SIM_RUN='$(SIM_RUN)' checks/reset_xcheck.sh
+SCAN_NETLIST := $(LAYOUT_ROOT)/base/fleurance_scan.v
+SCAN_SHIFT = SIM_RUN='$(SIM_RUN)' python3 $(CHECKS_SRC)/scan_shift.py
+XCHECK = SIM_RUN='$(SIM_RUN)' $(CHECKS_SRC)/reset_xcheck.sh
 
 .PHONY: scan-shift scan-shift-final xcheck xcheck-rtl xcheck-synth xcheck-final
 
 # Scan shift through every chain
 # The scan netlist comes from the base revision, whichever revision is built.
 scan-shift:
-	@$(MAKE) --no-print-directory REVISION=base build/base/4_scan.odb
+	@$(MAKE) --no-print-directory RELEASE=$(RELEASE) REVISION=base $(LAYOUT_ROOT)/base/4_scan.odb
 	$(SCAN_SHIFT) $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan_shift
 
 scan-shift-final: $(ROUTED)

@@ -21,9 +21,11 @@ if {[info exists ::env(CLOCK_CHECK_SPEF)]} {
 # Limits
 # Insertion is held to 3.0 ns at the slow corner. Each register stays within
 # 0.3 ns of its clock's mean arrival at every corner. Slews are held to the
-# Liberty and constraint limits as read below.
+# Liberty and constraint limits as read below. A macro's two clock pins
+# arrive within 5 ps of each other.
 set insertion_limit 3.0
 set spread_limit 0.3
+set pair_limit 0.005
 set failures {}
 proc fail {text} {
   lappend ::failures $text
@@ -223,6 +225,34 @@ foreach clock [all_clocks] {
     puts [format "    macro %s at %.3f ns, %.3f ns ahead of the mean" \
       [get_full_name $pin] [get_property $pin arrival_max_rise] [expr {$mean - [get_property $pin arrival_max_rise]}]]
   }
+
+  # Count the macros' clock pins in the insertion
+  # A macro's test clock pin, where the clock reaches it, shares the net of
+  # its functional clock pin, so both must arrive together.
+  set macro_latest 0.0
+  set arrival_by_pin [dict create]
+  foreach pin $macros {
+    set late [get_property $pin arrival_max_rise]
+    set macro_latest [expr {max($macro_latest, $late)}]
+    dict set arrival_by_pin [get_full_name $pin] $late
+  }
+  if {$macro_latest > $latest} {
+    puts [format "    insertion %.3f ns at a macro" $macro_latest]
+    if {$corner eq "slow" && $macro_latest > $insertion_limit} {
+      fail [format "%s insertion %.3f ns at a macro, over %.1f ns" $clock_name $macro_latest $insertion_limit]
+    }
+  }
+  set test_pins 0
+  dict for {name late} $arrival_by_pin {
+    if {![regsub {/A_BIST_CLK$} $name /A_CLK functional]} continue
+    incr test_pins
+    if {![dict exists $arrival_by_pin $functional]} {
+      fail "$name is clocked but $functional is not"
+    } elseif {abs($late - [dict get $arrival_by_pin $functional]) > $pair_limit} {
+      fail [format "%s arrives %.3f ns from its A_CLK" $name [expr {$late - [dict get $arrival_by_pin $functional]}]]
+    }
+  }
+  puts "    $test_pins macro test clock pins, each with its A_CLK"
 
   # Slew at every pin of the tree
   set worst_margin 1e9

@@ -291,17 +291,37 @@ revision signed off again.
 Memory test
 -----------
 
-The slot buffer's ten SRAM macros are not in the block's scan chains. Their
-BIST ports are tied inactive inside the block and no port reaches them, and
-the macros are disabled while ``scan_en`` is 1. Each macro's read data passes
-through a scan register, whose capture value the scan patterns cannot control,
-so your pattern generator must treat it as unknown.
+Release 2.0 tests the slot buffer's ten SRAM macros in the block, with a
+March C- controller that software or a tester runs through the AXI4-Lite
+registers. No port is added. Fleurance-DCA interface, section Memory test,
+gives the registers, the algorithm and the exact edges. In short:
 
-The chip can reach the memories only through the function. Every cell-slot
-writes all 2,560 words of the slot buffer once and reads each back, so
-descriptors in and chips out, compared against a model, exercise every word.
-A march test of the macros is not possible through this path. If the chip's
-test plan needs one, the BIST ports must be brought out in a later revision.
+1. Stop the core (CTRL.enable = 0) and wait until STATUS reads 0.
+2. Write 0x03FF_0031 to MBIST_CTRL (0x20) to test every macro with both
+   backgrounds, or set the macro mask (bits 25:16) and the backgrounds (bits
+   5:4) to test fewer.
+3. Poll MBIST_STATUS (0x24) until BUSY (bit 0) is 0, then read DONE, FAIL
+   and the fail bits (25:16). MBIST_FAIL (0x28) gives the first failure's
+   macro, address and march element.
+4. Start the core again. Its first slot is sent as after any stop.
+
+A full test takes 51,244 ``clk_core`` cycles (0.366 ms at 140 MHz); one macro
+with one background takes 2,566. It finds stuck-at, transition, address
+decoder and two-cell coupling faults in the arrays, and it checks each
+bank's read-data register and the drain's selection on the way. It does not
+cover data retention, linked or pattern-sensitive faults, faults seen only
+above ``clk_core`` speed, or the macros' functional input path ahead of their
+internal port select, which functional traffic alone exercises.
+
+The test must not overlap a scan test. ``test_mode`` holds the macros' test
+ports off, whatever the controller's flip-flops hold, and these flip-flops
+are on the scan chains. After a scan test, apply ``rst_core_n`` before
+``test_mode`` falls, so that the controller starts from its reset state.
+
+Each macro's read data passes through a scan register, whose capture value
+the scan patterns cannot control, so your pattern generator must treat it as
+unknown. Releases 1.0 and 1.1 have no memory test: their BIST ports are tied
+inactive, and the memories are reached only through the function.
 
 Release 1.1
 -----------

@@ -436,7 +436,9 @@ both high, at one edge for both channels, and its response follows one cycle
 later. A read's data follows one cycle after its address is accepted. Until its
 response is taken, no further access of the same kind is accepted. Every
 response is OKAY. Unmapped addresses read 0 and ignore writes. Byte strobes
-apply to CTRL and CELL_ENABLE.
+apply to CTRL, CELL_ENABLE and MBIST_CTRL. The table gives release 2.0's
+register map. Releases 1.0 and 1.1 have no memory test registers, and their
+ID differs as the table says.
 
 .. list-table::
    :header-rows: 1
@@ -449,9 +451,10 @@ apply to CTRL and CELL_ENABLE.
    * - 0x00
      - ID
      - R
-     - 0x0001_01LL
-     - Bits 7:0 hold LANES, bits 15:8 the metal revision (0x00 in release
-       1.0, 0x01 in release 1.1)
+     - 0x0002_00LL
+     - Bits 7:0 hold LANES, bits 15:8 the metal revision and bits 31:16 the
+       base-layer release: 0x0001_00LL in release 1.0, 0x0001_01LL in
+       release 1.1 and 0x0002_00LL in release 2.0
    * - 0x04
      - CTRL
      - RW
@@ -489,12 +492,163 @@ apply to CTRL and CELL_ENABLE.
      - 0
      - Slot strobes that arrive while the core is active and busy, 16 bits,
        saturating
+   * - 0x20
+     - MBIST_CTRL
+     - RW
+     - 0x03FF_0030
+     - 0 START (write 1 to start a memory test, reads 0), 1 ABORT (write 1
+       to abort it, reads 0), 4 solid background, 5 checkerboard background,
+       25:16 macro mask, one bit per slot-buffer macro
+   * - 0x24
+     - MBIST_STATUS
+     - R
+     - 0
+     - 0 BUSY, 1 DONE, 2 FAIL, 3 ABORTED, 4 REFUSED, 25:16 one fail bit per
+       macro
+   * - 0x28
+     - MBIST_FAIL
+     - R
+     - 0
+     - The first failure: 7:0 address, 11:8 macro, 14:12 march element,
+       15 background (0 solid, 1 checkerboard)
 
 The error counters live in the ``clk_core`` domain and increment by at most one
 per cycle. A write to a counter clears it at the first ``clk_core`` edge after
 the ``cfg_clk`` edge that accepts the write. An error counted at that same edge
 leaves the counter at 1. A counter holds at 0xFFFF. A read accepted at edge R
 returns the value that the counter holds after ``clk_core`` edge R - 1.
+
+Memory test
+-----------
+
+Release 2.0 tests the ten SRAMs of the slot buffer through their test ports
+with a March C- test, at ``clk_core`` speed. Software or a tester runs it
+through the registers while the core is stopped, and no port is involved.
+The macros are numbered as the slot buffer's banks, 0 to 9.
+
+To run a test:
+
+1. Stop the core (write CTRL.enable to 0) and wait until STATUS reads 0, so
+   that the core is not active and no cell is on its way.
+2. Write MBIST_CTRL with START set, the macro mask and the backgrounds. The
+   reset value with START set, 0x03FF_0031, tests every macro with both
+   backgrounds.
+3. Poll MBIST_STATUS until BUSY is 0. DONE is then 1.
+4. If FAIL is 0, every selected macro passed. Otherwise the fail bits name
+   every macro that failed, and MBIST_FAIL gives the first failure.
+5. Start the core as usual. The test leaves the slot buffer's contents
+   undefined, and the core writes every word before it reads it.
+
+Algorithm
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Address order
+     - Operations on each word
+   * - 0
+     - up
+     - write 0
+   * - 1
+     - up
+     - read 0, write 1
+   * - 2
+     - up
+     - read 1, write 0
+   * - 3
+     - down
+     - read 0, write 1
+   * - 4
+     - down
+     - read 1, write 0
+   * - 5
+     - up
+     - read 0
+
+Here 0 is the background and 1 its complement. One operation is performed
+in every cycle, so one pass, over one macro with one background, takes 2,560
+cycles. The selected macros are tested in ascending order, each with the
+solid background and then the checkerboard, as selected. Every failing read
+sets its macro's fail bit, and the test always runs to its end.
+
+The solid background is 0 on every bit. The checkerboard gives every bit of
+the word at address A the value ``A[0] xor A[2]``, which puts opposite
+values in any two adjacent bit cells under the macro's address map: rows are
+address bits 7:2, each data bit has four columns chosen by address bits
+1:0, bits 0 to 31 lie west of the row decoder and bits 32 to 63 east of it,
+and the west sub-array's columns are mirrored.
+
+Timing
+~~~~~~
+
+For a write of MBIST_CTRL accepted at ``cfg_clk`` edge W, the test sees
+START or ABORT at ``clk_core`` edge W + 1, which is called S or B below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edges
+   * - Start accepted at S
+     - BUSY reads 1 after S, and DONE, FAIL, ABORTED, REFUSED and the fail
+       bits are cleared. The macros enter test mode after S, and the first
+       operation is performed at S + 2
+   * - Pass p, counted from 0
+     - Operations performed at S + 2 + 2,562p to S + 2,561 + 2,562p, then
+       two cycles without one
+   * - End after P passes
+     - The macros leave test mode after X + 1, and BUSY falls with DONE set
+       after X + 3, where X = S + 1 + 2,562P
+   * - Abort seen at B
+     - No operation from B + 1 on. The macros leave test mode after B + 1,
+       and BUSY falls with DONE and ABORTED set after B + 3
+   * - A failing read performed at edge E
+     - FAIL, its fail bit and, for the first failure, MBIST_FAIL are set
+       after E + 2
+
+A default test (10 macros, both backgrounds, 20 passes) takes 51,244 cycles
+from S to the edge at which BUSY falls, 0.366 ms at 140 MHz. In general it
+takes 2,562P + 4 cycles.
+
+A START is refused, and only REFUSED is set, if the core is active (STATUS
+bit 0), a cell is on its way (STATUS bit 1), a test is running (BUSY, up to
+and including edge X + 3 of its end), the mask is 0 or no background is
+selected. A write with both START and ABORT set aborts a running test, and
+neither starts a test nor is refused. An ABORT with no test running, or seen
+at edge X or later, does nothing. While BUSY is 1, writes to the mask and
+background bits are ignored. MBIST_STATUS and MBIST_FAIL are read as the
+error counters are: a read accepted at edge R returns their value after
+``clk_core`` edge R - 1.
+
+From an accepted start until BUSY falls, the core ignores the slot strobe,
+whatever CTRL.enable holds. A strobe sampled at edge P reaches the core at
+edge P + 1. It is ignored if BUSY reads 1 before that edge, or if a start is
+accepted at that edge, so a start and a strobe that meet give a test and a
+stopped core. An ignored strobe has no effect at all, and descriptors taken
+during a test are dropped and counted in ERR_DESC as for any stopped core.
+CTRL writes are taken as usual. If CTRL.enable is 1 when BUSY falls, the
+next strobe that reaches the core starts it.
+
+A ``clk_core`` reset ends a test at once and clears its results. A
+``cfg_clk`` reset aborts it: the configuration domain's quiesce, which rises
+at the ``cfg_clk`` edge at which its readies fall, acts as an ABORT for as
+long as it lasts, and the registers are reset four ``cfg_clk`` edges later.
+The results, which live in the ``clk_core`` domain, are kept.
+
+What the test finds
+~~~~~~~~~~~~~~~~~~~
+
+March C- finds every stuck-at fault, transition fault, address decoder fault
+and unlinked coupling fault between two cells (inversion, idempotent and
+state coupling) in the array, and the checkerboard adds the coupling faults
+between physically adjacent cells of one word. The read data is checked
+through each bank's read-data register and the drain's selection, so these
+are tested too. The test does not cover data retention, linked or
+pattern-sensitive faults, faults that show only above ``clk_core`` speed, or
+the macros' functional input path ahead of their internal port select, which
+only functional traffic exercises.
 
 Where requests meet
 -------------------
@@ -601,5 +755,9 @@ Test mode
 In scan shift, ``scan_en`` and ``test_mode`` are 1 and both clock ports carry
 the scan clock. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and
 have lengths within one flip-flop of each other. The slot buffer's memories are
-not written while ``scan_en`` is 1, and they are not in the scan chains. Memory
-test is left to the chip.
+not written while ``scan_en`` is 1, and they are not in the scan chains. In
+release 2.0, ``test_mode`` also holds the memories' test ports off, whatever
+the memory test's flip-flops hold, and these flip-flops are on the chains.
+After a scan test, reset the block with ``rst_core_n`` before ``test_mode``
+falls, so that the memory test starts from its reset state. The memories
+themselves are tested by the memory test (see `Memory test`_).

@@ -265,16 +265,109 @@ Macro connections
      - All ones
    * - ``A_DLY``
      - 1, the datasheet's setting
-   * - ``A_BIST_*``
-     - 0, so the BIST port is inactive
+   * - ``A_BIST_CLK``
+     - The net of ``A_CLK`` (release 2.0), so that the macro's clock is the
+       same whichever port ``A_BIST_EN`` selects. Tied to 0 in releases 1.0
+       and 1.1
+   * - ``A_BIST_EN``, ``A_BIST_MEN``
+     - The memory test's registers, ``A_BIST_MEN`` gated by the bank's
+       select, both ANDed with the inverse of ``test_mode`` (release 2.0)
+   * - ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``
+     - The memory test's registers, broadcast to every macro (release 2.0)
+   * - ``A_BIST_BM``
+     - All ones (release 2.0). In releases 1.0 and 1.1 every test pin is
+       tied to 0, so the test port is inactive
    * - ``VDD``, ``VDDARRAY``
      - The block's ``VDD``, joined over each macro by its Metal5 stripes (see
        `Grid`_)
    * - ``VSS``
      - The block's ``VSS``
 
-Write-through is not used. The macros are not in the scan chains, and memory
-test is left to the chip.
+Write-through is not used. The macros are not in the scan chains. Release 2.0
+tests them with its memory test controller (see `Memory test`_).
+
+Memory test
+-----------
+
+Release 2.0 adds ``mbist`` (instance ``memory_test``), which runs the March
+C- test of Fleurance-DCA interface, section Memory test, over the ten macros
+through their test ports. It runs on ``clk_core`` and is reset by the core
+reset. Its registers in ``cfg_regs`` hand it START and ABORT as two-cycle
+requests, as the counters' clears are handed over, and it takes the first
+edge of each.
+
+Sequencing
+~~~~~~~~~~
+
+One set of registers drives every macro: the element (0 to 5, 6 for the two
+idle cycles after a pass, 7 for the end sequence), the address, a read or
+write phase, the macro under test and the background. The address and the
+enables are registered and go straight to the macros' test pins, so an
+operation registered at edge T is performed at T + 1. ``A_BIST_MEN`` is
+decoded per macro from the macro register, and the same decode selects the
+bank whose read-data register loads. A pass ends in two idle cycles, in which
+the last reads are compared while the macro register still holds their
+macro. The next pass is then chosen from the mask (the checkerboard after
+the solid background of the same macro, else the lowest selected macro above
+the current one), or the end sequence starts.
+
+Data backgrounds and address map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checkerboard relies on this map of the macro, from its datasheet's
+address scrambling and its abstract's pin order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Map
+   * - Row
+     - Address bits 7:2, inverted by the row scrambling
+   * - Column within a data bit's group of four
+     - Address bits 1:0
+   * - Data bits 0 to 31
+     - West of the row decoder, columns mirrored
+   * - Data bits 32 to 63
+     - East of the row decoder
+
+A cell's row parity is ``A[2]`` and its column parity ``A[0]`` (inverted in
+the mirrored half), and neighbouring groups meet with opposite column
+parity. So ``A[0] xor A[2]`` on every data bit is a checkerboard, and one
+register drives all 64 ``A_BIST_DIN`` pins of every macro. The datasheet's
+translation table also names a mirror below bit 12, which the abstract
+contradicts for this macro (bits 11 and 12 sit side by side west of the
+decoder); a pattern inverted below bit 12 would leave those two columns
+equal.
+
+Read path and compare
+~~~~~~~~~~~~~~~~~~~~~
+
+A test read follows the functional read path. The bank's read-data register
+loads when its clock gate's enable, the functional ``read_done`` or the
+registered test read of the selected bank, is high. While a test runs, the
+drain's selection takes its one-hot start from the controller (start
+``m / 2`` for macro ``m``), so the macro lies in word ``m mod 2`` of the
+selection's output. The compare takes that word, compares it with the
+expected value and, at T + 3 for a read registered at T, sets FAIL, the
+macro's fail bit and, for the first failure, MBIST_FAIL. The read's element,
+address and valid bit reach the compare through two pipeline registers; the
+macro and background come from the controller, which holds them until the
+idle cycles have passed. The drain's own registers are not loaded during a
+test.
+
+Memory test timing
+~~~~~~~~~~~~~~~~~~
+
+The broadcast runs one cycle from the controller in the spine to the
+farthest macro pin. The macros' test pins ask, at the slow corner, a setup
+of up to 0.85 ns (``A_BIST_MEN``, ``A_BIST_WEN``) and a hold of up to
+1.05 ns (``A_BIST_DIN``, ``A_BIST_BM``), as their functional pins do.
+``A_BIST_EN`` has no timing check in the Liberty. It changes only with no
+operation at the macro edges on either side of the change, and the clock it
+selects is the same net, so its timing never matters for an operation. The
+compare path runs from a read-data register through the selection and a
+64-bit compare into the result registers in one cycle.
 
 Latency and throughput
 ----------------------

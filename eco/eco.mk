@@ -25,7 +25,7 @@ HANDOFF_DIR := handoff/$(RELEASE)/$(REVISION)
 HANDOFF_RETITLE = @sed -i '1s/$(REVISION) revision, /$(REVISION) revision, release $(RELEASE), /; 1s/make handoff REVISION=/make handoff RELEASE=$(RELEASE) REVISION=/' $@
 
 # Apply the patches to a copy
-eco-sources: $(ECO_DIR)/sources.applied
+eco-sources release-sources: $(ECO_DIR)/sources.applied
 
 $(ECO_DIR)/sources.sha256: $(RTL_BASE) $(BENCH_BASE) $(ECO_PATCHES) FORCE
 	$(call content_stamp,$(RTL_BASE) $(BENCH_BASE) $(ECO_PATCHES),RELEASE=$(RELEASE))
@@ -50,6 +50,7 @@ $(RTL): $(ECO_DIR)/sources.applied ;
 # and the 1.0 final stage writes the database and the views.
 ECO_START := build/$(REVISION)/9_final.odb
 export ECO_START_DB := $(ECO_START)
+LAYOUT_KIND := eco
 ECO_STAGES := 8_1_rewire 8_eco 9_final
 ECO_SCRIPT_8_1_rewire := eco/rewire.tcl
 ECO_SCRIPT_8_eco := eco/reroute.tcl
@@ -58,6 +59,9 @@ ECO_SHARED := eco/spare_gates.tcl
 
 $(ECO_START):
 	$(MAKE) --no-print-directory RELEASE=1.0 REVISION=$(REVISION) routed
+
+build/base/fleurance_scan.v:
+	$(MAKE) --no-print-directory RELEASE=1.0 REVISION=base build/base/4_scan.odb
 
 # Placed database and scan netlist for the utilization check
 # The ECO moves no cell, so both are the 1.0 ones.

@@ -1,0 +1,83 @@
+include = ["signoff/fleurance.limits.toml", "signoff/fleurance-$revision.limits.toml",
+           "signoff/power-2.0-$revision.toml", "signoff/decks-$deck.toml"]
+name = "fleurance-$revision-2.0"
+design = "release2/design.json"
+related_clocks = [["clk_core", "cfg_clk"]]
+
+[vars]
+revision = "base"
+deck = "release"
+
+[files]
+synth = "build/v2.0/synth/fleurance.v"
+def = "build/v2.0/$revision/9_final.def"
+gds = "build/v2.0/$revision/fleurance.gds"
+
+# Block edge of release 1.0
+# Release 2.0 is placed and routed again in the outline of release 1.0, so
+# a chip sees the same ports, pins and outline.
+[frozen]
+start = "build/$revision/9_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 changes the base layers inside the block, and the chip keeps the block's edge of release 1.0"
+
+# A compare that never flags
+# The memory test then passes every macro, faulty or not. The bench must
+# fail on it.
+[[fault]]
+name = "compare_never_flags"
+patch = "release2/faults/compare_never_flags.patch"
+build = "make RELEASE=2.0 release-sources"
+fails = "bench"
+
+# Hand-off views
+# The committed LEF, Liberty and pin list of each revision must equal the ones
+# that the run has just built.
+[[rebuilt]]
+committed = "handoff/2.0/$revision/*"
+built = "build/v2.0/$revision/handoff/*"
+
+[[mode]]
+name = "func"
+sdc = ["build/v2.0/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/v2.0/constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flip-flop for its scan twin and stitches eight chains by location, while the RTL ties the chain tails low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset is asserted and released through a three-stage reset_sync in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "test mode bypasses both reset synchronizers so that the tester drives the flip-flops' resets directly, and it holds them high while it shifts"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, clocked on cfg_clk low, where a scan chain passes from cfg_clk flip-flops to clk_core flip-flops"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[0]", "desc_data[1]", "desc_data[2]", "desc_data[3]",
+         "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "descriptor bits 3:0 are reserved in both channel types, and the registers ignore address bits 1:0"
