@@ -99,7 +99,8 @@ if {$macros != $macro_count} {
 # Hold the outline to its target
 # The base outline is sized for 44% and rounded up to whole rows and sites,
 # which leaves it less than a point below. The shrink outline drops whole
-# rows until one more would pass 48%.
+# rows until one more would pass 48%. A release that keeps an earlier
+# release's outline (OUTLINE_RELEASE) is held to 48% alone.
 if {$revision eq "base"} {
   set target [expr {100.0 * $utilization_base}]
   if {$planned > $target + 1e-6 || $planned < $target - 1.0} {
@@ -112,6 +113,9 @@ if {$revision eq "base"} {
   if {$planned > $target + 1e-6} {
     puts [format "utilization: FAIL, shrink at %.2f%%, over %.0f%%" $planned $target]
     incr failures
+  } elseif {[info exists ::env(OUTLINE_RELEASE)]} {
+    puts [format "utilization: the outline is release %s's, so the row count is not judged (one row less: %.2f%%)" \
+      $::env(OUTLINE_RELEASE) $one_row_less]
   } elseif {$one_row_less <= $target} {
     puts [format "utilization: FAIL, shrink could drop another row (%.2f%%)" $one_row_less]
     incr failures

@@ -383,7 +383,9 @@ at which ``slot_strobe`` is sampled.
      - None needed. A stopped core opens no cell, so no descriptor waits for
        a page after E + 1. The interface's stop text says that the scheduler
        is never blocked.
-     - Not covered by a directed case in either bench
+     - Release 2.0 bench, ``test=stop``: "stop: descriptor waiting for a
+       page at the stop", with ``desc_ready`` high again by E + 3. No
+       directed case in the release 1.1 bench
    * - U8
      - The Checks table named the cell 48 to 63 row before the stopped row,
        and ID's value was 0x0001_00LL.
@@ -425,7 +427,9 @@ at which ``slot_strobe`` is sampled.
      - low
      - The interface now says that a read accepted at edge R returns the
        value after ``clk_core`` edge R - 1.
-     - Not covered by a directed case
+     - Release 2.0 bench, ``test=registers``: "registers: reads placed 0
+       to 5 edges after a count's acceptance". No directed case in the
+       release 1.1 bench
    * - U13
      - ID bit 8 is exact only if the patch's accept is the read handshake and
        its decode is that of the accepted read address.
@@ -433,9 +437,9 @@ at which ``slot_strobe`` is sampled.
      - None needed. The patch takes the synthesized read accept, checked to
        read ``read_ready`` and ``s_axi_arvalid``, and the read word decode,
        and the proof covers them.
-     - Every run reads ID. equiv and rtl of both 1.1 configurations. A read
-       held with ``rready`` low and a read beside a write to ID are not
-       directed cases
+     - Every run reads ID. equiv and rtl of both 1.1 configurations. Release
+       2.0 bench, ``test=registers``: "registers: ID read with rready held
+       low and beside a write"
    * - U14
      - A strobe-closed cell's remaining descriptors are dropped. Nothing said
        whether a stop ends that, so a restarted core might drop the same
@@ -443,5 +447,357 @@ at which ``slot_strobe`` is sampled.
      - low
      - None needed in the design: a stop ends the dropping. The interface's
        stop text now says so.
-     - Not covered by a directed case
+     - Release 2.0 bench, ``test=stop``: "stop: a stop ended the dropping of
+       a strobe-closed cell"
 
+Release 2.0
+-----------
+
+The plan of release 2.0 (Fleurance-DCA release 2.0 memory test plan) was
+reviewed from the block owner's requirements, Fleurance-DCA interface,
+Fleurance-DCA specification and the plan, with the macro's datasheet, its
+slow and fast Liberty, its abstract and the kit's simulation model, before
+the RTL was read. The rows follow the plan from a default test through the
+limits, errors and mode changes to the budgets. S is the edge at which the
+controller sees an accepted START, B the edge at which it sees an ABORT, W
+the ``cfg_clk`` edge that accepts a write, P the edge at which
+``slot_strobe`` is sampled, T the edge that registers a read and X the edge
+at which the end sequence starts. R is the ``cfg_clk`` edge at which the
+readies fall in a ``cfg_clk`` reset. Kit figures are those of the slow
+corner unless the row says otherwise. Bench runs are those of the release
+2.0 bench, and the last column names the run or check that closes each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Default test. A START written with the reset fields (0x03FF_0031) is
+       seen at S = W + 1. Pass p registers its operations at S + 1 + 2,562p to
+       S + 2,560 + 2,562p, the 20 passes end at X = S + 51,241, and BUSY falls
+       with DONE at S + 51,244 (0.366 ms). The reset values select all ten
+       macros and both backgrounds, and every field has its own bits.
+     - confirmed
+     - None needed.
+     - ``test=mbist,sram_faults``: the default test prints ``FIGURE
+       mbist_cycles 51244``, and every register is read after reset in
+       ``test=registers``
+   * - V2
+     - START refused while STATUS.active or STATUS.busy is 1, while a test
+       runs, with a mask of 0 or with no background. REFUSED is set at S and
+       nothing else changes, so a refused start never clears the results of the
+       previous test.
+     - confirmed
+     - None needed.
+     - ``test=mbist,sram_faults``: starts refused while the core is active,
+       while a cell is held, with mask 0, with no background and during a test,
+       each with MBIST_STATUS and the BIST activity checked
+   * - V3
+     - Mask or background written during a test. The plan says both that the
+       fields written with START are the ones the test uses and that they are
+       read while the test runs and take effect at the next pass. A write at S
+       + 2,000 that clears macro 9 gives DONE at S + 51,244 by the first rule
+       and at S + 46,120 (18 passes) by the second. Neither the edge at which a
+       pass reads the fields nor the outcome of a mask of 0, of no background,
+       or of a macro added below the current one is given.
+     - high
+     - Taken. Writes to the mask and background bits are ignored while
+       MBIST_STATUS.BUSY is 1, so a test runs the passes that its start
+       selected, and the sentence about the next pass is gone from the plan.
+     - ``test=mbist,sram_faults``: a mask written during pass 0, with each
+       macro's BIST operations counted and MBIST_CTRL read back
+   * - V4
+     - The end sequence. A START seen at X to X + 3, while no operation is
+       registered but BUSY reads 1, meets "no test is running" in one reading
+       and not in the other. An ABORT seen at X to X + 3 may set ABORTED or
+       restart the end sequence, which would move BUSY's fall to B + 3. A write
+       with START and ABORT with no test running "is not counted as a start",
+       which leaves REFUSED open. The earliest start after a test is not
+       stated.
+     - medium
+     - Taken, with one difference. A START seen up to X + 3 is refused, so the
+       earliest accepted start is X + 4, START with ABORT while idle changes
+       nothing, and an ABORT seen at X + 1 or later does nothing. An ABORT seen
+       at X itself ends the test with ABORTED set, and BUSY still falls after X
+       + 3. The interface states all four.
+     - ``test=mbist,sram_faults``: START with ABORT while idle and during a
+       test, ABORT and START around the end sequence at the edges that the AXI
+       timing reaches
+   * - V5
+     - The strobe that would start the core during a test. With CTRL.enable at
+       1, a strobe at P ≤ S − 2 makes the core active after P + 1, so the START
+       is refused. A strobe at P = S − 1 meets the accepted start at P + 1, and
+       one at S ≤ P ≤ X + 2 finds BUSY at 1 after P, so both are ignored. The
+       first strobe honoured is at X + 3, and the core is active after X + 4,
+       two edges after A_BIST_EN is first sampled low.
+     - confirmed
+     - None needed.
+     - ``test=mbist,sram_faults``: the start and a strobe at one edge, a strobe
+       one edge earlier, strobes at B + 2 and B + 3 of an abort and around
+       BUSY's fall, with STATUS and the first beat checked
+   * - V6
+     - A strobe ignored during a test. The interface says that a strobe at a
+       stopped core takes no descriptor at P + 1 and delays a waiting one by
+       one edge. "The core ignores the slot strobe" can also mean that the
+       intake is not held, and the ERR_DESC count edge then differs by one.
+     - low
+     - Not taken as proposed. The slot strobe is masked before it reaches the
+       intake and the sequencer, so a strobe during a test has no effect at
+       all, which the interface now says.
+     - No directed case places descriptors beside an ignored strobe. The bench
+       counts every descriptor taken during a test in ERR_DESC
+   * - V7
+     - CTRL written in each state (idle, entry, a pass, the gap, the end
+       sequence). CTRL.enable written to 1 or 0, the shift and the antenna
+       enables have no effect on the test, and the core starts at the first
+       strobe honoured under V5.
+     - confirmed
+     - None needed.
+     - ``test=mbist,sram_faults``: CTRL.enable written during a test, and a
+       slot run after each kind of end checked beat by beat
+   * - V8
+     - ``cfg_clk`` reset. The readies fall after R, so the controller can see
+       them at R + 1 at the earliest, not at R as the plan says. A START write
+       accepted at R itself is seen at R + 1, after the abort at R has found no
+       test. That test then runs through the register reset at R + 8, which
+       sets the mask and backgrounds to their reset values while it runs.
+     - medium
+     - Taken. The quiesce of a ``cfg_clk`` reset acts as an ABORT for as long
+       as it lasts, a START seen during it is refused, and A_BIST_EN is low
+       before the registers are reset.
+     - ``test=mbist,sram_faults``: a ``cfg_clk`` reset during a test, with the
+       results kept and a slot run after it
+   * - V9
+     - ``clk_core`` reset. "Clears the controller and its results at once"
+       conflicts with the interface, where the registers are reset at the 5th
+       edge that samples the reset low. A START or ABORT written during the
+       reset is accepted by the AXI port and lost in the core domain, and no
+       document says so.
+     - low
+     - Taken. A ``clk_core`` reset clears the controller and its results when
+       the core registers are reset, and a START or ABORT seen then is lost.
+       The interface says so.
+     - ``test=mbist,sram_faults``: a ``clk_core`` reset during a test,
+       registers reset at S + 3,007, and a slot run after it
+   * - V10
+     - Scan entry. The BIST port is gated by ``test_mode`` alone. With
+       ``scan_en`` at 1 and ``test_mode`` at 0, a shift moves random values
+       through the controller while A_BIST_EN and A_BIST_MEN reach the macros,
+       so the memories are written against the interface's rule for
+       ``scan_en``. After a scan load the controller holds the shifted state,
+       and A_BIST_EN can rise with an operation at the first functional edge
+       once ``test_mode`` falls.
+     - medium
+     - Not taken. ``scan_en`` is 1 only with ``test_mode`` at 1 in this block's
+       scan protocol (Fleurance-DCA interface, section Test mode), and the
+       owner's requirement names ``test_mode`` as the gate. The interface now
+       asks for ``rst_core_n`` before ``test_mode`` falls after a scan test.
+     - Scan shift simulation of each final netlist (``make scan-shift-final``).
+       No simulation shifts with ``test_mode`` at 0
+   * - V11
+     - Reads during a test. No rule says which ``clk_core`` edge's value a read
+       of MBIST_STATUS or MBIST_FAIL returns, so reads around S, a first
+       failure and BUSY's fall cannot be checked exactly.
+     - low
+     - Taken. MBIST_STATUS and MBIST_FAIL follow the error counters' rule (edge
+       R - 1).
+     - ``test=mbist,sram_faults``: status reads around S and BUSY's fall
+   * - V12
+     - Names and values. BUSY (MBIST_STATUS bit 0) and STATUS.busy (bit 1)
+       share a name, and the start rule says "STATUS bit 1". "Every failing
+       read is counted" describes a fail bit, not a count. ID is written as
+       0x0002_0020, which holds only at L = 32.
+     - low
+     - Taken. The documents write MBIST_STATUS.BUSY and STATUS.busy in full,
+       and ID as 0x0002_00LL.
+     - Every run reads ID
+   * - V13
+     - Area margin. The recovery is quoted gross. Dropping 176 antenna 2 gain
+       flops and adding 16 STTD bits saves 10,160 um2, but the antenna 2 gain
+       is then rebuilt by 176 AND gates (``sg13g2_and2_1``, 9.07 um2), which
+       leaves 8,560 um2. The estimate leaves out the compare's word select (64
+       ``sg13g2_mux2_1``, 1,160 um2, so that line is about 2,380 um2 and not
+       1,850) and the 80 tie cells that the 640 A_BIST_BM inputs need at a
+       fanout of 8 (580 um2). The controller is then about 11,000 um2 against
+       3,505 um2 of room (48% of the shrink's 1,810,348 um2 less 865,462 um2).
+       The margin is about 1,100 um2, a tenth of the controller, close to the
+       7% by which release 1.0's first synthesis exceeded its estimate.
+     - medium
+     - Taken. The controller's area and each recovery were measured by
+       synthesis, and a fourth recovery was added. The release 2.0 scan netlist
+       is 863,444 um2, 47.69% of the shrink's free core.
+     - Utilization check of both revisions, and the area table of the release
+       2.0 run record
+   * - V14
+     - Area of parallel compares. Ten compares take 640 ``sg13g2_xor2_1``
+       (14.52 um2, 9,290 um2), ten OR trees and ten flops, about 12,200 um2,
+       against about 2,380 um2 for the shared one. The plan's 9,000 um2 is low,
+       and the choice of one compare holds by a wider margin.
+     - confirmed
+     - None needed. The run record gives the compare's area.
+     - Release 2.0 run record
+   * - V15
+     - IR during the test. Only the macro under test is accessed, at one access
+       per cycle, about 56 pJ on average (49.6 pJ read, 63.4 pJ write at
+       typical), 7.9 mW against about 6.3 mW per macro in the workload, while
+       the rest of the block idles. Averaged over a whole 51,244-cycle run,
+       each macro draws a tenth of that, so an analysis on the whole run
+       understates the drop at the macro under test.
+     - low
+     - Taken in part. The memory test power run is a power and IR run of its
+       own on the full default test, whose activity the sign-off averages over
+       the window that the bench gives.
+     - Memory test power runs of both revisions (``make
+       mbist-power-REVISION``), recorded in the run record
+   * - V16
+     - Broadcast timing. The plan's table takes setup from the rise tables
+       (A_BIST_MEN 0.85 ns) although the fall tables are larger (A_BIST_MEN and
+       A_BIST_WEN 0.97, A_BIST_REN 0.65), and hold at the sharpest slews (0.38,
+       0.85, 1.05 ns), while at the tree's 0.11 ns clock slew the hold is 0.47
+       (MEN, WEN), 0.51 (REN), 0.94 (ADDR) and 1.08 ns (DIN). The slack leaves
+       out clock to output (0.44 ns) and the 5% derate, which gives about 3.4
+       ns, not 4 ns. At the nearest macro the hold needs about 1.3 ns of path
+       (1.08 + 0.05 + 0.47 lead − 0.30), more where the controller's clock is
+       late against the macro's, since the lead is set against the bank
+       registers only. That takes delay cells on the near branches of the two
+       A_BIST_DIN nets (120 and 520 pins), the address and the enables, and the
+       plan counts none.
+     - low
+     - Taken in the run record, which quotes the sign-off's own setup and hold
+       at the BIST pins and counts the hold cells on the broadcast.
+     - Path reports of both revisions at every corner, class memory_test, in
+       the run record
+   * - V17
+     - A_BIST_EN is sampled at the clock edge by the datasheet, but the Liberty
+       gives it no setup or hold check. Its broadcast to ten macros, about
+       1,100 um through buffers, is therefore not timed at all, although the
+       plan says that every BIST pin check is timed and this pin selects the
+       macro's port and clock.
+     - medium
+     - Taken. The constraints bound every A_BIST_EN pin by ``set_max_delay``
+       6.93 ns with a written reason. No minimum delay is set, since A_BIST_EN
+       changes only with no operation at the edges on either side.
+     - Sign-off timing and exceptions checks of release 2.0
+   * - V18
+     - The datasheet's A_BIST_EN rule. A_BIST_EN is first sampled high at S + 1
+       with nothing performed at S and S + 1, and the first write is performed
+       at S + 2. At the end it is first sampled low at X + 2 (B + 2 after an
+       abort) with nothing at X + 1 and X + 2. This keeps the rule only if "the
+       cycle after" is the edge that first samples the new value. If it is the
+       next one, the entry's write at S + 2 breaks it (the end and the abort
+       perform nothing at X + 3 or B + 3). At a core reset A_BIST_EN falls a
+       few ns after the 5th edge, with an operation performed at that edge, and
+       the exemption of resets and scan entry gives no edges.
+     - medium
+     - Not taken. The plan reads the rule at the macro's edges: where edge e
+       first samples a new A_BIST_EN, no operation is performed at e - 1 and e,
+       which the entry (e = S + 1), the end (e = X + 2) and an abort (e = B +
+       2) keep. A reset stays exempt, as the owner's requirement allows.
+     - The macro model asserts the rule at every macro in every cycle of every
+       run, excused only before reset and during a core reset: 0 breaches
+   * - V19
+     - Clock select. A_CLK and A_BIST_CLK are on the macro driver's net and lie
+       1.5 um apart on the macro's edge. The Liberty times A_DOUT from A_CLK
+       and the BIST checks against A_BIST_CLK, so launch and capture are
+       analysed as they occur. The Liberty books BIST accesses on A_BIST_CLK
+       under the A_BIST enables, so the power run sees them.
+     - confirmed
+     - None needed. The clock tree stage takes A_BIST_CLK off the clock during
+       tree building and puts it back on A_CLK's net, and it stops if the two
+       differ.
+     - Clock check of both revisions at every corner: each A_BIST_CLK within 5
+       ps of its A_CLK
+   * - V20
+     - The read register that would not load in a test. A read registered at T
+       sets ``bist_read_done`` at T + 1, gated by the bank's select, so the
+       read-data register's gate opens for T + 2, when A_DOUT holds the read
+       performed at T + 1 (5.15 to 5.46 ns after the clock). Nothing is added
+       between A_DOUT and the register, so the release 1.0 read path (at least
+       +1.23 ns) stands. The new enable path from the controller to ten gates
+       has about 4 ns of slack.
+     - confirmed
+     - None needed.
+     - ``test=mbist,sram_faults``: every fault case, which passes only if the
+       read-data register loads in test
+   * - V21
+     - Compare pipeline at a pass boundary. The last read of a pass (element 5,
+       word 255) is registered at T = S + 2,560 + 2,562p and compared at T + 3,
+       the edge at which the next pass registers its first write and the macro
+       moves on. The edge table logs the failure at T + 3 with stage 2's
+       address. The area table gives the compare a flop of its own, and with it
+       the log is written at T + 4, when stage 2 holds a write and the macro
+       register the next macro. A coupling fault that forces 1 on a fall with
+       the aggressor below the victim is caught by element 5 alone, so with
+       aggressor 254 and victim 255 it is logged with the wrong word and
+       element and set in the next macro's fail bit. The source of the log's
+       macro and background is not given.
+     - high
+     - Taken. FAIL, the fail bit and MBIST_FAIL are written at T + 3 straight
+       from the compare, and the macro and background come from the controller,
+       which changes them no earlier than T + 3. No compare register exists.
+     - ``test=mbist,sram_faults``: faults at word 255 of macros 0 and 9, the
+       last word of a pass. A coupling fault caught by element 5 alone is not
+       planted
+   * - V22
+     - Checkerboard map. The derivation is right for the datasheet's formula
+       (rows ADDR[7:2] inverted, columns ADDR[1:0], bits 0 to 11 mirrored) and
+       rests on it alone. That formula is the same line in every single-port
+       datasheet of the kit, from 8 to 64 bits, and the same section gives
+       ADDR[8:2] for six row bits and 256 rows for 64. The datasheet's figure
+       shows two sub-arrays mirrored about a central row decoder, which the
+       abstract places between bits 31 and 32. The plan's pattern is a
+       checkerboard only if the mirror line lies between bits 11 and 12. If it
+       lies at the decoder, or nowhere, the facing columns of bits 11 and 12
+       hold equal values in every row, and plain A[0] xor A[2] on all 64 bits
+       is the checkerboard.
+     - medium
+     - Taken. The abstract's pins put bits 0 to 31 west of the row decoder and
+       bits 32 to 63 east of it, so the mirror lies at the decoder. The
+       checkerboard is A[0] xor A[2] on every bit, and the specification gives
+       the map and its sources.
+     - The macro model checks the data of every BIST write of both backgrounds
+       against the map
+   * - V23
+     - Adjacent cells in one word. Under the plan's own map, bits 11 and 12 of
+       one word face each other (x = 0 of both) in all 64 rows. These are the
+       only adjacent cells that share a word. The solid background always
+       writes them equal, so a coupling fault ``<↑;1>`` or ``<↓;0>`` between
+       them is never sensitized. Only the checkerboard, which writes them
+       opposite, detects it, and a test without bit 5 misses it. The plan
+       plants coupling faults only between two words.
+     - medium
+     - Settled by V22. Under the map that the abstract gives, no two adjacent
+       cells share a word.
+     - None needed
+   * - V24
+     - Detection by March C-. Every listed kind is detected. With the solid
+       background, a fault at word w reports first at w with stuck-at-0 in
+       element 2, stuck-at-1 in element 1, a bit that cannot rise in element 2
+       and one that cannot fall in element 1 or 3 (V25). A coupling fault
+       reports at the victim, with the aggressor below it ``<↑;0>`` in element
+       4, ``<↑;1>`` in 1, ``<↓;0>`` in 2 and ``<↓;1>`` in 5, and with the
+       aggressor above ``<↑;0>`` in 2, ``<↑;1>`` in 3, ``<↓;0>`` in 4 and
+       ``<↓;1>`` in 3, each exactly once. Two addresses that reach one word
+       report in element 1 at the higher address. The plan asks the bench for
+       the right element and address but gives none of these.
+     - low
+     - Taken in the bench, whose own March simulation checks its table of first
+       failures.
+     - ``test=mbist,sram_faults``: every fault kind at words 0 and 255 of
+       macros 0 and 9
+   * - V25
+     - A bit that cannot fall reports in element 1 if it holds 1 before the
+       test and in element 3 if it holds 0. The kit's model starts with every
+       word unknown, so the bench cannot predict which, and an unknown read
+       makes the compare unknown, which reaches FAIL and MBIST_FAIL in a
+       four-state simulation.
+     - medium
+     - Taken. The model sets each faulty cell to a known state when it plants
+       the fault, without editing the kit's model.
+     - ``test=mbist,sram_faults``: bits that cannot rise or fall at words 0 and
+       255

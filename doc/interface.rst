@@ -617,7 +617,8 @@ bit 0), a cell is on its way (STATUS bit 1), a test is running (BUSY, up to
 and including edge X + 3 of its end), the mask is 0 or no background is
 selected. A write with both START and ABORT set aborts a running test, and
 neither starts a test nor is refused. An ABORT with no test running, or seen
-at edge X or later, does nothing. While BUSY is 1, writes to the mask and
+at edge X + 1 or later, does nothing. One seen at X, where no operation is
+left, sets ABORTED, and BUSY still falls after X + 3. While BUSY is 1, writes to the mask and
 background bits are ignored. MBIST_STATUS and MBIST_FAIL are read as the
 error counters are: a read accepted at edge R returns their value after
 ``clk_core`` edge R - 1.
@@ -632,10 +633,14 @@ CTRL writes are taken as usual. If CTRL.enable is 1 when BUSY falls, the
 next strobe that reaches the core starts it.
 
 A ``clk_core`` reset ends a test at once and clears its results. A
-``cfg_clk`` reset aborts it: the configuration domain's quiesce, which rises
-at the ``cfg_clk`` edge at which its readies fall, acts as an ABORT for as
-long as it lasts, and the registers are reset four ``cfg_clk`` edges later.
-The results, which live in the ``clk_core`` domain, are kept.
+``cfg_clk`` reset aborts it. Let R be the ``clk_core`` edge of the
+``cfg_clk`` edge at which the readies fall. The reset acts as an ABORT seen
+at R and at every later edge until the registers leave reset: no operation
+is registered from R on, BUSY falls after R + 3 with DONE and ABORTED set,
+and a START seen from R on is refused. A START seen at R - 1 is accepted and
+aborted at R, before any operation. The registers are reset four
+``cfg_clk`` edges after R, and the results, which live in the ``clk_core``
+domain, are kept.
 
 What the test finds
 ~~~~~~~~~~~~~~~~~~~

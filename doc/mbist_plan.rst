@@ -243,7 +243,8 @@ a clear.
   edge B: no operation is registered from edge B on, A_BIST_EN falls after
   edge B + 1, and BUSY falls after edge B + 3 with DONE and ABORTED set.
   Reads already performed are still compared. An ABORT with no test running,
-  or seen at edge X or later, does nothing. A write with both START and
+  or seen at edge X + 1 or later, does nothing. One seen at X, where no
+  operation is left, sets ABORTED, and BUSY still falls after X + 3. A write with both START and
   ABORT set aborts a running test, and neither starts nor is refused.
 * **Strobe.** From an accepted start until BUSY falls, the core ignores the
   slot strobe whatever CTRL.enable holds. A strobe sampled at edge P reaches
@@ -256,10 +257,14 @@ a clear.
   test starts the core at the first strobe that reaches it after BUSY falls.
 * **Resets.** A ``clk_core`` reset clears the controller and its results at
   once and leaves A_BIST_EN low. A ``cfg_clk`` reset aborts a running test as
-  ABORT does. The configuration domain's quiesce, which rises with its
-  readies' fall at cfg edge R, is seen at edge R + 1 and acts as an ABORT
-  for as long as it lasts, so a START is never accepted during it and
-  A_BIST_EN is low before the registers are reset at cfg edge R + 4. The
+  ABORT does. Let R be the ``clk_core`` edge of the ``cfg_clk`` edge at which
+  the configuration domain's readies fall (the fourth that samples the reset
+  low). The domain's quiesce, which rises one ``cfg_clk`` edge earlier, acts
+  as an ABORT seen at R and at every edge after it while it lasts: no
+  operation is registered from R on, BUSY falls after R + 3 with ABORTED
+  set, and a START seen from R on is refused. A START seen at R - 1 is
+  accepted and aborted at R, before any operation. A_BIST_EN is low long
+  before the registers are reset, four ``cfg_clk`` edges after R. The
   results in MBIST_STATUS and MBIST_FAIL live in the ``clk_core`` domain and
   are kept.
 

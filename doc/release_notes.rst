@@ -1,6 +1,55 @@
 Fleurance-DCA release notes
 ===========================
 
+Release 2.0
+-----------
+
+Release 2.0 adds a memory test of the slot buffer's ten SRAMs and is laid out
+again in both revisions, in the outlines, pins and grid of release 1.0. Its
+RTL also holds release 1.1's two changes. RELEASE_RUN_TEXT
+
+What changed
+~~~~~~~~~~~~
+
+- A March C- memory test controller tests the ten macros through their test
+  ports, one at a time, with a solid and a checkerboard background, at
+  ``clk_core`` speed. Software or a tester runs it through three new
+  registers, MBIST_CTRL (0x20), MBIST_STATUS (0x24) and MBIST_FAIL (0x28).
+  A full test takes 51,244 cycles, 0.366 ms at 140 MHz. Fleurance-DCA
+  interface, section Memory test, gives the registers and the exact edges.
+- ID reads 0x0002_0020 (bits 31:16 give the base-layer release, 0x0002).
+- ERR_DESC counts descriptors taken while the core is stopped, and ID
+  carries the metal revision field, as in release 1.1.
+- Nothing else changes at the ports or in the other registers. During a test
+  the core ignores the slot strobe and stays stopped.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+Fleurance-DCA release 2.0 memory test plan gives the design, its review is
+in Fleurance-DCA design review (rows V1 onward), and the run record named
+below gives the figures. The controller added about 10,500 um2 to the scan
+netlist. Four changes in existing units took out 196 flip-flops, without a
+change of function, so that the scan netlist stays within the locked
+outlines: the symbol mapper keeps one STTD bit per lane pair instead of a
+second copy of the gain, and one valid register instead of sixteen, the
+channel encoder keeps the RNTI in coder bits that part 1 leaves at zero, and
+the sequencer drops two parity registers that another register already
+holds.
+
+RELEASE_TABLE
+
+The committed hand-off views of release 2.0 are in ``handoff/2.0/REVISION``.
+The LEF abstract and the pin list equal those of release 1.0 apart from
+their title lines, and the Liberty views differ in their timing tables.
+Fleurance-DCA integration notes, section Memory test, say how a chip runs
+the test and what it must take again.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+RELEASE_LIMITS
+
 Release 1.1
 -----------
 

@@ -10,6 +10,37 @@ foreach lef $lef_files {
 read_def $build_dir/9_final.def
 set block [ord::get_db_block]
 
+# Find the test mode tree
+# test_mode gates the enables at each bank, and its buffer tree is not part
+# of the broadcast.
+proc is_buffer {inst} {
+  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+  return [regexp {^sg13g2_(sdf|df|dlh|dll)} [[$inst getMaster] getName]]
+}
+
+set test_mode_nets [dict create]
+set frontier [list [[$block findBTerm test_mode] getNet]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    dict set test_mode_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
 # Trace the broadcast back from the macros' test pins
 # Each net is followed through the gates that drive it to the controller's
 # registers. The clock pin and the tied bit mask are left out.
@@ -35,14 +66,14 @@ while {[llength $frontier]} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    if {[[$inst getMaster] isSequential]} {
+    if {[is_register $inst]} {
       dict set controller_registers [$inst getName] 1
       continue
     }
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       set input [$iterm getNet]
-      if {$input ne "NULL" && [$input getSigType] eq "SIGNAL"} {
+      if {$input ne "NULL" && [$input getSigType] eq "SIGNAL" && ![dict exists $test_mode_nets [$input getName]]} {
         lappend next $input
       }
     }

@@ -66,7 +66,8 @@
       "+test=reset_core +seed=3",
       "+test=reset_cfg +seed=4",
       "+test=reset_both +seed=5",
-      "+test=workload"
+      "+test=workload",
+      "+test=mbist +sram_faults"
     ]
   },
   "spec": "doc/specification.rst",

@@ -93,3 +93,8 @@ PATH_REPORTS = $(foreach check,setup hold,$(foreach mode,func shift,$(foreach co
 # Picture of the broadcast nets for the README
 broadcast-picture: $(LAYOUT_DIR)/9_final.odb release2/broadcast_picture.tcl
 	FLOW_DIR=$(FLOW_DIR) REVISION=$(REVISION) IMAGE=doc/broadcast_$(REVISION).png $(OPENROAD) release2/broadcast_picture.tcl
+
+# Outline of release 1.0
+# Both revisions keep release 1.0's outline, so the utilization check holds
+# the shrink to 48% without asking that it drop another row.
+utilization-check: export OUTLINE_RELEASE := 1.0

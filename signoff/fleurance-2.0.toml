@@ -45,8 +45,14 @@ sdc = ["build/v2.0/constraints/func.sdc"]
 name = "shift"
 sdc = ["build/v2.0/constraints/shift.sdc"]
 
+# Macro model with planted faults
+# The testbench plants the memory test's faults in the kit's behavioural
+# array from inside this model, which wraps it, since a bench may not reach
+# into the design. Without the plusarg sram_faults the model is the kit's.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["build/v2.0/tb/sram_macro_model.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -23,8 +23,7 @@ module mbist (
   output         bist_write_enable,
   output         bist_read_enable,
   output [7:0]   bist_address,
-  output         bist_data_low,
-  output         bist_data_high,
+  output         bist_data,
   output         bist_read_done,
   output         test_done,
   output         test_fail,
@@ -53,8 +52,7 @@ module mbist (
   reg        memory_enable;
   reg        write_enable;
   reg        read_enable;
-  reg        data_low;
-  reg        data_high;
+  reg        data;
   reg        done;
   reg        fail;
   reg        aborted;
@@ -71,13 +69,13 @@ module mbist (
   // Accept or refuse a start
   // The configuration registers check the mask and backgrounds at the write,
   // which keeps this term short on its way into the strobe mask.
-  wire accept = start && start_armed && !core_active && !core_busy && !busy;
+  wire accept = start && start_armed && !quiesce_seen && !core_active && !core_busy && !busy;
   wire refuse = start && !accept;
 
   // Hold the slot strobe off the core
   // A copy of BUSY with a light load keeps the strobe path short. The start
   // term leaves out BUSY itself, which the copy already covers.
-  wire strobe_start = start_request && start_armed && !request_seen && !core_active && !core_busy;
+  wire strobe_start = start_request && start_armed && !request_seen && !quiesce_seen && !core_active && !core_busy;
 
   // Decode the macro under test
   genvar index;
@@ -169,8 +167,8 @@ module mbist (
   wire last_pass = busy && gap_done && !stop && !pass_found;
 
   // Derive the operation and its data
-  // Checkerboard bit d at address A is A[0] xor A[2] for d of 12 and above,
-  // and its complement below, from the macro's column mirroring.
+  // The checkerboard is A[0] xor A[2] on every data bit, from the macro's
+  // row and column map.
   wire in_march = next_element < GAP && !last_pass;
   wire march_write = next_element == 3'd0 || (next_phase && next_element != 3'd5);
   wire polarity = next_element[0] ? next_phase : (next_element != 3'd0 && !next_phase);
@@ -191,8 +189,7 @@ module mbist (
       memory_enable <= 1'b0;
       write_enable <= 1'b0;
       read_enable <= 1'b0;
-      data_low <= 1'b0;
-      data_high <= 1'b0;
+      data <= 1'b0;
     end else begin
       request_seen <= start_request || abort_request;
       quiesce_seen <= cfg_quiesce;
@@ -207,8 +204,7 @@ module mbist (
       memory_enable <= in_march;
       write_enable <= in_march && march_write;
       read_enable <= in_march && !march_write;
-      data_low <= polarity ^ (next_background && !parity);
-      data_high <= polarity ^ (next_background && parity);
+      data <= polarity ^ (next_background && parity);
     end
   end
 
@@ -243,9 +239,7 @@ module mbist (
   // sequencing paths.
   wire        read_polarity = !stage2[8];
   wire        read_parity = stage2[0] ^ stage2[2];
-  wire        expected_high = read_polarity ^ (background && read_parity);
-  wire        expected_low = read_polarity ^ (background && !read_parity);
-  wire [63:0] expected = {{52{expected_high}}, {12{expected_low}}};
+  wire [63:0] expected = {64{read_polarity ^ (background && read_parity)}};
   wire [63:0] word = word_select ? select_words[127:64] : select_words[63:0];
   wire        mismatch = stage2_valid && word != expected;
 
@@ -302,8 +296,7 @@ module mbist (
   assign bist_write_enable = write_enable;
   assign bist_read_enable = read_enable;
   assign bist_address = address;
-  assign bist_data_low = data_low;
-  assign bist_data_high = data_high;
+  assign bist_data = data;
   assign bist_read_done = stage1_valid;
   assign test_done = done;
   assign test_fail = fail;

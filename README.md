@@ -130,20 +130,38 @@ integration notes (doc/integration.rst) describe how to use them.
 
 ## Using the repository
 
+Every target builds release 2.0 unless `RELEASE=1.0` or `RELEASE=1.1` is
+given. The sources of each release are kept in this checkout:
+
+| Release | Sources | Built under |
+|---|---|---|
+| 1.0 | `rtl/`, `model/`, `tb/`, `constraints/`, `flow/`, `checks/` as they are | `build/` |
+| 1.1 | Release 1.0's, with the patches of `eco/` applied to a copy | `build/v1.1/` |
+| 2.0 | Release 1.1's, with the patches and new files of `release2/` applied to a copy | `build/v2.0/` |
+
+The sources of releases 1.0 and 1.1 are not changed by later commits, so each
+release rebuilds byte for byte from this checkout, and `make releases-rebuilt`
+compares their routed DEFs and GDS with the checksums of their release run in
+`release2/releases.sha256`.
+
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on the RTL
-of release 1.0 and on the patched RTL of release 1.1, the testbench at 16
-lanes, synthesis, the layout of the base revision through
+of releases 1.0, 1.1 and 2.0, the testbench of release 1.0 at 16 lanes, and
+for release 2.0 synthesis, the layout of the base revision through
 placement, equivalence of the placed
 netlist with the RTL, the early sign-off of the placed layout, the floorplan
 and scan check, the four-state reset check and the scan shift simulation,
 and it ends with a line `N passed, N failed`. It takes a few minutes.
 
-`make signoff` builds both revisions from a clean checkout to GDS and the
-hand-off views, runs the sign-off command on each, runs the project's own
-checks of the routed layouts and compares the pins of the two revisions. It
-then does the same for release 1.1, whose ECO stages (`eco/rewire.tcl` and
-`eco/reroute.tcl`) start from the routed release 1.0 databases.
+`make signoff` builds both revisions of release 2.0 from a clean checkout to
+GDS and the hand-off views, runs the sign-off command on each, runs the
+project's own checks of the routed layouts and compares the pins of the two
+revisions. It then runs the power and IR checks with the memory test as the
+workload on both revisions, and rebuilds the routed DEFs and GDS of releases
+1.0 and 1.1 and compares their checksums. `make signoff RELEASE=1.0` and
+`make signoff RELEASE=1.1` build and judge an earlier release; release 1.1's
+ECO stages (`eco/rewire.tcl` and `eco/reroute.tcl`) start from the routed
+release 1.0 databases.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
 `make signoff-full-deck REVISION=...` runs the kit's full design rule deck.
 Every result lies below `build/`, and a step is redone when the content of its
@@ -153,16 +171,20 @@ start-up without it (runs r14 and r15).
 
 | Target | What it builds or checks |
 |---|---|
-| `make synth` | Netlist at `build/synth/fleurance.v` |
-| `make layout REVISION=base` | Stages through placement in `build/base/`, and the scan netlist |
-| `make views REVISION=base` | Routed layout, GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin list in `build/base/views/` |
-| `make handoff REVISION=base` | LEF, Liberty per corner and pin list with their titles in `build/base/handoff/` |
-| `make path-report REVISION=base` | Worst paths and the worst endpoint of each class in `build/base/reports/` |
-| `make signoff` | Both revisions of both releases, sign-off and own checks |
+| `make synth` | Netlist at `build/v2.0/synth/fleurance.v` |
+| `make layout REVISION=base` | Stages through placement in `build/v2.0/base/`, and the scan netlist |
+| `make views REVISION=base` | Routed layout, GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin list in `build/v2.0/base/views/` |
+| `make handoff REVISION=base` | LEF, Liberty per corner and pin list with their titles in `build/v2.0/base/handoff/` |
+| `make path-report REVISION=base` | Worst paths and the worst endpoint of each class, both modes at every corner, in `build/v2.0/base/reports/` |
+| `make broadcast-picture REVISION=base` | Picture of the memory test's broadcast nets in `doc/broadcast_base.png` |
+| `make mbist-power REVISION=base` | Power and IR with the memory test as the workload |
+| `make signoff` | Both revisions of release 2.0, sign-off and own checks, and the checksums of releases 1.0 and 1.1 |
+| `make signoff RELEASE=1.0`, `make signoff RELEASE=1.1` | Both revisions of an earlier release, sign-off and own checks |
+| `make RELEASE=1.0 views REVISION=base` | Release 1.0's layout and views in `build/base/` |
 | `make RELEASE=1.1 views REVISION=base` | The release 1.1 ECO and its views in `build/v1.1/base/` |
 | `make RELEASE=1.1 eco-paths REVISION=base` | Worst paths through the rewired spare gates |
-| `make signoff-function-1.1` | Function checks of the patched RTL |
-| `make bench-lanes16` | The testbench with the top at 16 lanes |
+| `make signoff-function-1.0`, `-1.1`, `-2.0` | Function checks of each release's RTL |
+| `make bench-lanes16` | The release 1.0 testbench with the top at 16 lanes |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only its SIGNOFF PASS signs a revision off. Synthesis, layout, simulation
@@ -202,6 +224,7 @@ were given by `make bench-lanes16` at commit 71a96d0.
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | Layout stages, from floorplan to finished views |
 | `eco/` | Release 1.1: RTL, model and bench patches, ECO stages and their make include |
+| `release2/` | Release 2.0: RTL, model, bench, flow and constraint patches, the memory test controller and the bench's macro model, its make include, the broadcast picture and the earlier releases' checksums |
 | `checks/` | Own checks: floorplan and scan targets, clocks, utilization, pins, TopMetal2, scan shift, reset |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, integration notes, design review |
