@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
   }
 }
 set controller_registers [dict create]
+set drivers [dict create]
 while {[llength $frontier]} {
   set next {}
   foreach net $frontier {
@@ -66,6 +67,7 @@ while {[llength $frontier]} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
+    dict incr drivers [[$inst getMaster] getName]
     if {[is_register $inst]} {
       dict set controller_registers [$inst getName] 1
       continue
@@ -83,6 +85,9 @@ while {[llength $frontier]} {
 puts "broadcast: [dict size $broadcast] nets from [dict size $controller_registers] registers"
 foreach name [lsort [dict keys $controller_registers]] {
   puts "  register $name"
+}
+dict for {master count} $drivers {
+  puts [format "  %-22s %4d nets driven" $master $count]
 }
 
 # Show only the broadcast nets

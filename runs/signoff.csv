@@ -31,6 +31,22 @@ fleurance-base-1.1,slot_cycles_over_nominal,1.00085
 fleurance-base-1.1,synth_cells,34693
 fleurance-base-1.1,timed_endpoints,42120
 fleurance-base-1.1,wire_length_um,4.16514e+06
+fleurance-base-2.0,bench_lanes,32
+fleurance-base-2.0,bench_slot_cycles,30746
+fleurance-base-2.0,cell_area_um2,984430
+fleurance-base-2.0,core_area_um2,2.91354e+06
+fleurance-base-2.0,die_area_um2,2.99017e+06
+fleurance-base-2.0,excepted_endpoints,1466
+fleurance-base-2.0,exceptions,9
+fleurance-base-2.0,hold_slack_ns,0.057255
+fleurance-base-2.0,max_delays_ns,29.5728
+fleurance-base-2.0,period_ns,7.1428
+fleurance-base-2.0,power_mw,132.338
+fleurance-base-2.0,setup_slack_ns,0.594057
+fleurance-base-2.0,slot_cycles_over_nominal,1.00085
+fleurance-base-2.0,synth_cells,34830
+fleurance-base-2.0,timed_endpoints,42589
+fleurance-base-2.0,wire_length_um,4.16695e+06
 fleurance-shrink,bench_lanes,32
 fleurance-shrink,bench_slot_cycles,30746
 fleurance-shrink,cell_area_um2,992693
@@ -63,3 +79,19 @@ fleurance-shrink-1.1,slot_cycles_over_nominal,1.00085
 fleurance-shrink-1.1,synth_cells,34693
 fleurance-shrink-1.1,timed_endpoints,42120
 fleurance-shrink-1.1,wire_length_um,4.19324e+06
+fleurance-shrink-2.0,bench_lanes,32
+fleurance-shrink-2.0,bench_slot_cycles,30746
+fleurance-shrink-2.0,cell_area_um2,999858
+fleurance-shrink-2.0,core_area_um2,2.74215e+06
+fleurance-shrink-2.0,die_area_um2,2.81718e+06
+fleurance-shrink-2.0,excepted_endpoints,1466
+fleurance-shrink-2.0,exceptions,9
+fleurance-shrink-2.0,hold_slack_ns,0.058554
+fleurance-shrink-2.0,max_delays_ns,29.5728
+fleurance-shrink-2.0,period_ns,7.1428
+fleurance-shrink-2.0,power_mw,132.602
+fleurance-shrink-2.0,setup_slack_ns,0.369664
+fleurance-shrink-2.0,slot_cycles_over_nominal,1.00085
+fleurance-shrink-2.0,synth_cells,34830
+fleurance-shrink-2.0,timed_endpoints,42589
+fleurance-shrink-2.0,wire_length_um,4.11299e+06
