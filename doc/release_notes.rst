@@ -37,7 +37,38 @@ channel encoder keeps the RNTI in coder bits that part 1 leaves at zero, and
 the sequencer drops two parity registers that another register already
 holds.
 
-RELEASE_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Shrink
+   * - Die area (unchanged from release 1.0)
+     - 2,990,167 um2
+     - 2,817,183 um2
+   * - Scan netlist, standard cells (release 1.0: 865,462 um2)
+     - 863,444 um2, 43.57%
+     - 863,444 um2, 47.69%
+   * - Flip-flops (release 1.0: 9,822)
+     - 9,721
+     - 9,721
+   * - Setup slack, worst mode and corner (release 1.0 in brackets)
+     - +0.594 ns (+0.797 ns)
+     - +0.370 ns (+0.705 ns)
+   * - Hold slack, worst mode and corner (release 1.0 in brackets)
+     - +0.057 ns (+0.057 ns)
+     - +0.059 ns (+0.052 ns)
+   * - Power at the workload, typical corner (release 1.0 in brackets)
+     - 132.3 mW (133.7 mW)
+     - 132.6 mW (134.9 mW)
+   * - Static IR drop at the workload
+     - 1.91 mV (0.16%)
+     - 1.57 mV (0.13%)
+   * - Memory test length, all macros, both backgrounds
+     - 51,244 cycles
+     - 51,244 cycles
+
+Figures are those of run r18. POWER_NOTE
 
 The committed hand-off views of release 2.0 are in ``handoff/2.0/REVISION``.
 The LEF abstract and the pin list equal those of release 1.0 apart from
@@ -48,7 +79,26 @@ the test and what it must take again.
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-RELEASE_LIMITS
+Those of release 1.0 stand, except the memory test, which release 2.0
+adds. In addition:
+
+- The checkerboard rests on the macro's address map as its datasheet and
+  its abstract give it (Fleurance-DCA specification, section Memory test).
+  The datasheet's translation table also names a mirror below bit 12, which
+  the abstract contradicts; no layout of the macro's array was read.
+- The memory test covers the arrays, the read-data registers and the drain's
+  selection. It does not cover data retention, linked or pattern-sensitive
+  faults, faults seen only above ``clk_core`` speed, or the macros'
+  functional input path ahead of their internal port select.
+- The bench plants one kind of coupling fault (an aggressor's rise forces
+  the victim, between vertical neighbours) and one kind of decoder fault
+  (one address remapped onto another word). A coupling fault that only the
+  last element finds at the last word of a pass is not planted.
+- No simulation shifts with ``test_mode`` at 0 and ``scan_en`` at 1, which
+  the scan protocol never uses. After a scan test the chip must apply
+  ``rst_core_n`` before ``test_mode`` falls.
+- The release 2.0 RTL at LANES = 16 was linted but not simulated. CI's run
+  at 16 lanes uses the release 1.0 RTL and bench.
 
 Release 1.1
 -----------

@@ -65,7 +65,7 @@ signoff/power-2.0-$(REVISION).toml: $(R2_DIR)/$(REVISION)/9_final.odb signoff/po
 # A run of its own, with its own folder, on the layout that make signoff
 # judges.
 mbist-power: $(R2_DIR)/sources.applied signoff/power-2.0-$(REVISION).toml
-	signoff run signoff/fleurance-2.0-mbist.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) --only power,ir,goals \
+	signoff run signoff/fleurance-2.0-mbist.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) --only bench,placement,power,ir,goals \
 	    --out build/signoff/mbist-power-$(REVISION)
 
 # Earlier releases, rebuilt

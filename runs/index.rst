@@ -219,3 +219,14 @@ fill. The record of each run gives the reports and the change that followed.
      -
      - 0
      -
+   * - `r18 <r18_release_2_0.rst>`_
+     - 6c92083
+     - both, release 2.0
+     - closing run of release 2.0, layout checks with --record, function
+       checks again on the final bench
+     - +0.594, +0.370
+     - 0
+     - +0.057, +0.059
+     - 0
+     - 0
+     - 984,430, 999,858

@@ -10,7 +10,7 @@ include = ["signoff/fleurance-2.0.toml"]
 # accesses over all ten. The block's share of the IR budget is 18 mV per
 # rail.
 [power]
-workload = "test=mbist_power"
+workload = "+test=mbist_power"
 from_ns = "mbist_window_from_ns"
 to_ns = "mbist_window_to_ns"
 
