@@ -54,8 +54,13 @@ $(R2_DIR)/sources.applied: $(R2_DIR)/sources.sha256
 
 $(R2_COPIES): $(R2_DIR)/sources.applied ;
 
-# Synthesized RTL for the sign-off's proofs
-signoff-run: $(SYNTH_DIR)/fleurance.v $(R2_DIR)/sources.applied signoff/power-2.0-$(REVISION).toml
+# Synthesized RTL for the sign-off's proofs, and the release 1.0 layout
+# whose block edge the frozen check compares
+signoff-run: $(SYNTH_DIR)/fleurance.v $(R2_DIR)/sources.applied signoff/power-2.0-$(REVISION).toml \
+    build/$(REVISION)/9_final.def
+
+build/$(REVISION)/9_final.def:
+	$(MAKE) --no-print-directory RELEASE=1.0 REVISION=$(REVISION) routed
 
 # Feed points of the IR analysis, from the release's own routed straps
 signoff/power-2.0-$(REVISION).toml: $(R2_DIR)/$(REVISION)/9_final.odb signoff/power_sources.py
