@@ -260,8 +260,9 @@ Shift runs at 50 MHz, with both clock ports driven by the scan clock and the
 8.0 ns budget on every port. Where a chain passes between ``cfg_clk`` and
 ``clk_core`` flops it has a lockup latch, so the two clock trees need no extra
 balance in shift. The chains are stitched once, in the scan netlist, so both
-revisions have the same chains: six of 1,228 flops and two of 1,227, and one
-load takes 1,228 cycles of the scan clock. The chain order can be read from
+revisions have the same chains: six of 1,228 flops and two of 1,227 in
+releases 1.0 and 1.1, and one of 1,216 and seven of 1,215 in release 2.0,
+where one load takes 1,216 cycles of the scan clock. The chain order can be read from
 the final netlist. The scan shift simulation of ``make signoff`` shifts a
 pattern through every chain of each revision's final netlist.
 
@@ -323,6 +324,24 @@ the scan patterns cannot control, so your pattern generator must treat it as
 unknown. Releases 1.0 and 1.1 have no memory test: their BIST ports are tied
 inactive, and the memories are reached only through the function.
 
+Release 2.0
+-----------
+
+Release 2.0 adds the memory test (see `Memory test`_) and holds release
+1.1's two changes. Software sees three new registers at 0x20, 0x24 and 0x28,
+and ID reads 0x0002_0020, whose bits 31:16 tell it from release 1.x. The
+block's ports, pins, outline and supply grid are those of release 1.0, which
+the sign-off of release 2.0 checks against the release 1.0 layout, and the
+pin list equals release 1.0's apart from its title line.
+
+Every layer changes, since both revisions were placed and routed again, so a
+chip takes release 2.0 as a new block: its GDS, netlist, SPEF, LEF (whose
+antenna figures differ) and Liberty views, and new timing of the block in
+the chip. The scan chains have new lengths (one of 1,216 flops and seven of
+1,215), so the chip's scan patterns must be generated again. The spare
+groups have the names and places of release 1.0, in a new placement around
+them.
+
 Release 1.1
 -----------
 
@@ -366,11 +385,15 @@ Hand-off views
 --------------
 
 The views that you read without running the flow are committed for each
-revision under ``handoff/REVISION``. ``make handoff REVISION=base`` (or
-``shrink``) writes them under ``build/REVISION/handoff`` from the routed
+revision and release: release 1.0's under ``handoff/REVISION``, release
+1.1's under ``handoff/1.1/REVISION`` and release 2.0's under
+``handoff/2.0/REVISION``. ``make handoff REVISION=base`` (or ``shrink``)
+writes release 2.0's under ``build/v2.0/REVISION/handoff`` from the routed
 layout, each with a first line that names the make target, and the sign-off
-run compares the committed copies with the ones just built. The other views
-are built only, under ``build/REVISION``, by ``make views``.
+run compares the committed copies with the ones just built; ``RELEASE=1.0``
+and ``RELEASE=1.1`` select an earlier release. The other views are built
+only, under ``build/v2.0/REVISION`` (``build/REVISION`` for release 1.0), by
+``make views``.
 
 .. list-table::
    :header-rows: 1

@@ -161,6 +161,12 @@ whole word (111 XOR trees of at most seven inputs), punctures and selects the
 slot's 40 bits and, in slot 0 of HS-SCCH only, adds the UE mask, which is the
 rate 1/2 code of the RNTI.
 
+Release 2.0 keeps the same function in 32 flops. Part 1 leaves coder inputs
+28:13 at zero, so the RNTI is registered there instead of in a register of
+its own, and each part 1 UE mask constant is XORed with the coder taps on
+those bits, which cancels them. The one-hot select becomes a grant bit and a
+two-bit slot number, decoded after the register.
+
 The CRC register starts from zero, the CRC is not inverted, and p16 is sent
 first. The highest octal digit of each generator polynomial taps the current
 input bit, eight zero tail bits follow the word, and each input bit gives its
@@ -471,9 +477,12 @@ Fan-out and area
 IHP's cells allow a fanout of 8, clocks included, and the SDC sets that limit.
 Every cycle one channel's gain and signs reach 4L adders (128 at L = 32). The
 fan-out stage therefore holds 16 replicas at L = 32 (8 at L = 16), one for each
-two lanes. A replica holds the 11-bit gain, the 11-bit antenna 2 gain (zero
-without STTD) and a valid bit, 23 flops. Each gain bit drives the four adders
-of its antenna in the two lanes. Beside the replicas the stage holds four
+two lanes. In releases 1.0 and 1.1 a replica holds the 11-bit gain, the
+11-bit antenna 2 gain (zero without STTD) and a valid bit, 23 flops. Release
+2.0 keeps the gain and one STTD bit, 12 flops, and forms the antenna 2 gain
+as the gain ANDed with that bit in front of the adders, and one valid
+register enables every lane pair's clock gate. Each gain bit drives the four
+adders of its antenna in the two lanes. Beside the replicas the stage holds four
 negate bits per lane (128 flops at L = 32), each the symbol bit XOR the OVSF
 sign of one adder. A negate bit steers its adder's conditional negate (eleven
 XOR gates, the sign extension and the carry-in, about 17 loads), and repair
@@ -481,9 +490,9 @@ splits it with buffers. The load and capture registers are single, and repair
 builds the buffer tree that takes the load select to the 2,048 accumulator
 bits at L = 32.
 
-The valid bit of a replica enables the clock gate of its lane pair, so the
-accumulators keep their values on a cycle without a channel, and no hold
-multiplexer or hold tree is needed.
+The valid bit enables the clock gate of each lane pair, so the accumulators
+keep their values on a cycle without a channel, and no hold multiplexer or
+hold tree is needed.
 
 The accumulate loop is one 16-bit add, with the negate through its carry-in,
 and the load multiplexer. Clock to output of the accumulator flop, the adder,
@@ -782,7 +791,8 @@ Scan and clock gating
 
 Every clock gate is a ``clock_gate`` (``sg13g2_slgcp_1``), whose scan enable
 pin takes ``scan_en``, so every flop is clocked in shift. At L = 32 the block
-has 78 gates.
+has 78 gates in releases 1.0 and 1.1 and 79 in release 2.0, whose memory
+test logs its first failure behind a gate of its own.
 
 .. list-table::
    :header-rows: 1
@@ -806,7 +816,12 @@ has 78 gates.
    * - Read-data register of a bank
      - 10
      - 64
-     - Registered read flag
+     - Registered read flag, or in release 2.0 the memory test's registered
+       read of that bank
+   * - Memory test first-failure log (release 2.0)
+     - 1
+     - 16
+     - A mismatch while no failure is logged
    * - Drain selection register
      - 1
      - 256
@@ -843,7 +858,9 @@ which repair builds at placement.
 
 The stitching of the base revision gave six chains of 1,228 flops and two of
 1,227 (run r02). The ``cfg_clk`` flops fell into three of them (49, 40 and 12
-flops), which have one lockup latch each.
+flops), which have one lockup latch each. Release 2.0 has 9,721 flops, the
+memory test's among them, in one chain of 1,216 and seven of 1,215, with
+three lockup latches (run r18).
 
 Floorplan
 ---------

@@ -11,7 +11,25 @@ that run; its bench run of the memory test still failed three cases of a
 coverage, mutant, gate simulation, fault and goal checks ran again on the
 final bench (commit 6c92083) with ``--only``, in folders of their own::
 
-    FUNCTION_LINES
+    PASS  bench        16 of 16 items passed      (base and shrink)
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       1 of 1 items passed
+    FAIL  gatesim      22 of 24 items passed
+          fail synth/test=mbist,sram_faults: fails from ones
+          fail final/test=mbist,sram_faults: fails from ones
+
+From all ones, before the resets had acted, the bench's macro model counted
+A_MEN seen while A_BIST_EN was high as a functional access during a test.
+The model now counts it only where the A_BIST_EN rule is judged, after
+reset (commit 1f97474), and gate simulation of the base revision then
+passed on both netlists from all four starts::
+
+    PASS  gatesim      24 of 24 items passed, 432 s
+
+The goals check of these ``--only`` runs reported the die area as not
+measured, which only the layout checks give; it passed in the first part of
+the run (4 of 4).
 
 The project's own checks passed on both layouts (9 of 9 each), and so did
 the pin comparison of the two revisions.
@@ -92,6 +110,7 @@ took out more than it added:
      - -136
      - unit, equal from reset
    * - Total
+     -
      - -196
      - -10,863
      -
@@ -159,7 +178,104 @@ controller register, or into a macro's test pin) and the worst functional
 path, against release 1.0's (its reports made with the same targets and
 ``RELEASE=1.0``). Slack in ns:
 
-PATH_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Check, mode, corner
+     - Base 2.0 test
+     - Base 2.0 functional
+     - Base 1.0
+     - Shrink 2.0 test
+     - Shrink 2.0 functional
+     - Shrink 1.0
+   * - setup, func, slow
+     - +0.560
+     - +0.782
+     - +0.712
+     - +0.721
+     - +0.353
+     - +0.652
+   * - setup, func, typical
+     - +3.126
+     - +2.015
+     - +1.879
+     - +3.184
+     - +1.639
+     - +1.786
+   * - setup, func, fast
+     - +4.553
+     - +2.458
+     - +2.384
+     - +4.539
+     - +2.240
+     - +2.361
+   * - hold, func, slow
+     - +0.394
+     - +0.248
+     - +0.246
+     - +0.400
+     - +0.241
+     - +0.241
+   * - hold, func, typical
+     - +0.216
+     - +0.137
+     - +0.133
+     - +0.223
+     - +0.131
+     - +0.129
+   * - hold, func, fast
+     - +0.112
+     - +0.069
+     - +0.066
+     - +0.122
+     - +0.066
+     - +0.062
+   * - setup, shift, slow
+     - +13.417
+     - +5.299
+     - +6.520
+     - +13.578
+     - +5.678
+     - +6.878
+   * - setup, shift, typical
+     - +15.983
+     - +7.927
+     - +8.672
+     - +16.041
+     - +8.157
+     - +8.570
+   * - setup, shift, fast
+     - +17.411
+     - +9.233
+     - +9.147
+     - +17.397
+     - +9.234
+     - +9.044
+   * - hold, shift, slow
+     - +0.394
+     - +0.248
+     - +0.246
+     - +0.400
+     - +0.241
+     - +0.241
+   * - hold, shift, typical
+     - +0.216
+     - +0.137
+     - +0.133
+     - +0.223
+     - +0.131
+     - +0.129
+   * - hold, shift, fast
+     - +0.112
+     - +0.069
+     - +0.066
+     - +0.122
+     - +0.066
+     - +0.062
+
+Memory test paths are those that start or end at a controller register, or
+end at a macro's test pin. Hold in shift mode reads the same worst paths as
+in func mode, at the AXI inputs and the chains' first flops.
 
 The worst setup path of the base revision is the test's: from
 ``memory_test.busy`` through the selection override, the drain's
@@ -197,7 +313,44 @@ their bank registers as in release 1.0 and add nothing to it.
 Power and IR during the test
 ----------------------------
 
-POWER_TEXT
+``make mbist-power REVISION=base`` (and ``shrink``) runs the sign-off's
+power and IR checks with ``signoff/fleurance-2.0-mbist.toml``, whose workload
+is a bench run of the default test (``+test=mbist_power``) and whose window
+is the test's first pass, 17,855 ns in which macro 0 takes an access in
+every cycle. Its goals hold the drop to the block's share of 18 mV per
+rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, test
+     - Base, workload
+     - Shrink, test
+     - Shrink, workload
+   * - Power, typical corner
+     - 39.1 mW
+     - 132.3 mW
+     - 38.8 mW
+     - 132.6 mW
+   * - Of it, macros
+     - 19.5 mW
+     - 46.9 mW
+     - 19.5 mW
+     - 46.9 mW
+   * - Static IR drop, worst rail
+     - 1.04 mV (0.087%)
+     - 1.91 mV (0.159%)
+     - 1.06 mV (0.089%)
+     - 1.57 mV (0.131%)
+
+The test draws less than the workload: the macro under test takes one
+access a cycle, but the datapath and the other nine macros are idle. Its
+drop stays far below the share. In the first runs of the test power
+(``build/signoff/mbist-power-REVISION``) the goals check could not judge the
+die area, which only a layout check measures, so the target now runs the
+placement check beside power and IR; the power and IR figures above are
+those runs'.
 
 Test length
 -----------

@@ -33,8 +33,16 @@ layouts byte for byte. Release 1.1's figures come from run r13, which
 recorded them and whose layouts run r16 rebuilt unchanged. Later commits
 change only documents and records.
 
+Release 2.0 of both revisions adds a March C- memory test of the ten
+slot-buffer SRAMs, run through three new registers, and is laid out again in
+release 1.0's outlines, pins and grid; its RTL holds release 1.1's changes
+too. Run r18 closed it (commit 6c92083 and the commits after it, which
+changed the bench's model, the memory test power run and the make rules):
+every check of the sign-off command passed on both revisions, the own checks
+of both layouts (9 of 9 each) and the pin comparison passed. RELEASE_2_0_RUN
+
 The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
-are patches in `eco/`. The release notes (doc/release_notes.rst) list what
+are patches in `eco/`, release 2.0's in `release2/`. The release notes (doc/release_notes.rst) list what
 each release contains, its known limitations and what was not run. `runs/`
 keeps the record of every run that decided something.
 
@@ -89,6 +97,31 @@ included.
 | Power at the workload, typical corner | | 133.7 mW | 134.9 mW |
 | Coverage, mutants (patched RTL) | 90%; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30, 20 of 20 | |
 
+Release 2.0 keeps the outlines and pins of release 1.0 (the sign-off's
+frozen check compares them with the release 1.0 DEF). Its figures come from
+run r18:
+
+| Target | Limit | Base 2.0 | Shrink 2.0 |
+|---|---|---|---|
+| Die area | as release 1.0 | 2,990,167 um2 | 2,817,183 um2 |
+| Utilization of the scan netlist | 44% base, 48% at most shrink | 43.57% | 47.69% |
+| Setup slack | 0 ns or more | +0.594 ns | +0.370 ns |
+| Hold slack | 0 ns or more | +0.057 ns | +0.059 ns |
+| Clock insertion delay, slow corner, A_BIST_CLK pins counted | 3.0 ns at most | 1.98 ns | 1.76 ns |
+| Static IR drop at the workload | 3% at most | 1.91 mV (0.16%) | 1.57 mV (0.13%) |
+| Static IR drop during the memory test, one pass | 18 mV per rail | 1.04 mV | 1.06 mV |
+| Power at the workload, typical corner | | 132.3 mW | 132.6 mW |
+| Power during the memory test, one pass | | 39.1 mW | 38.8 mW |
+| Memory test length, all macros, both backgrounds | | 51,244 cycles (0.366 ms) | same netlist |
+| Workload, 48 cells of 8 channels | 31,088 cycles | 30,746 cycles | same netlist |
+
+The picture shows the memory test's broadcast nets in the shrink revision
+(`make broadcast-picture REVISION=shrink`): from the controller's registers
+in the spine, buffer trees run out to the test pins of the ten macros, whose
+pin edges face the band and the two channels.
+
+![Release 2.0, shrink revision, broadcast nets](doc/broadcast_shrink.png)
+
 ## Hand-off views
 
 Each revision's LEF abstract, Liberty views and pin list are committed under
@@ -110,12 +143,11 @@ integration notes (doc/integration.rst) describe how to use them.
 
 ## Open points
 
-- Memory test. The SRAM macros' BIST ports are tied inactive inside the block
-  and no port reaches them, so no march test of the memories is possible. The
-  memories are tested only through the function. A later revision would need
-  the BIST ports (or a test controller's) brought out to the chip, a test mode
-  that hands the macros' inputs to them, and the constraints and sign-off of
-  that mode.
+- Memory test. Releases 1.0 and 1.1 have none. Release 2.0's March C- test
+  covers the arrays, the read-data registers and the drain's selection; its
+  checkerboard rests on the macro's address map as its datasheet and
+  abstract give it, and the bench plants one kind of coupling fault and one
+  kind of decoder fault (see the release notes).
 - The Liberty views model the functional mode only, and have not been compared
   with flat timing of the block inside a chip.
 - The IR analysis assumes the chip's TopMetal2 grid given in the integration
@@ -123,10 +155,14 @@ integration notes (doc/integration.rst) describe how to use them.
 - LANES = 16 is simulated at RTL only (see below), not laid out or signed off.
 - The sign-off's levels check has nothing to judge (the block is flat). In
   release 1.0 its frozen and fault checks are N/A too; release 1.1 has a
-  frozen table and plants the release 1.0 RTL as a fault.
-- Four cases of the review of the release 1.1 plan have no directed bench
-  test (rows U7, U12, U13 in part and U14 of the design review). The ECO's
-  logic is proved equal to the patched RTL.
+  frozen table and plants the release 1.0 RTL as a fault, and release 2.0
+  freezes release 1.0's block edge and plants a compare that never flags.
+- The four cases of the review of the release 1.1 plan that had no directed
+  test (rows U7, U12, U13 in part and U14 of the design review) have one in
+  the release 2.0 bench, on the release 2.0 RTL. The release 1.1 bench still
+  lacks them.
+- LANES = 16 of release 2.0 was linted but not simulated; `make
+  bench-lanes16` runs release 1.0.
 
 ## Using the repository
 
