@@ -31,6 +31,7 @@ CONSTRAINTS_DIR := constraints
 CHECKS_SRC := checks
 PICTURE_PREFIX := doc/layout_
 SIGNOFF_EXTRAS :=
+POWER_TOML = signoff/power-$(REVISION).toml
 LAYOUT_KIND := full
 
 # Release
@@ -268,7 +269,7 @@ pin-compare:
 # The command empties its folder on every run; --only runs go to their own.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
-signoff-run: views handoff signoff/power-$(REVISION).toml
+signoff-run: views handoff $(POWER_TOML)
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Full design rule deck of one revision

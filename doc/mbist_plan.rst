@@ -386,9 +386,12 @@ Placement and broadcast
 
 The controller is placed in the spine between the macro columns, beside the
 drain's selection, so that the broadcast runs out to the ten macros and the
-compare sits on the data's own path. The broadcast nets are buffered trees
-built by the layout's repair. The bank-side gates (the read enable's OR and
-the test-mode gating) lie in each bank's fence with its registers.
+compare sits on the data's own path. The timing-driven placer puts it there
+by its connections alone. A region over the spine would draw it to the
+spine's mouth, where the banks' read data turns into the band, and crowd the
+routing there, so none is set. The broadcast nets are buffered trees built
+by the layout's repair. The bank-side gates (the read enable's OR and the
+test-mode gating) lie in each bank's fence with its registers.
 
 Power during the test
 ---------------------

@@ -56,10 +56,13 @@ $(R2_COPIES): $(R2_DIR)/sources.applied ;
 
 # Synthesized RTL for the sign-off's proofs, and the release 1.0 layout
 # whose block edge the frozen check compares
-signoff-run: $(SYNTH_DIR)/fleurance.v $(R2_DIR)/sources.applied signoff/power-2.0-$(REVISION).toml \
-    build/$(REVISION)/9_final.def
+POWER_TOML = signoff/power-2.0-$(REVISION).toml
 
-build/$(REVISION)/9_final.def:
+signoff-run: $(SYNTH_DIR)/fleurance.v $(R2_DIR)/sources.applied build/$(REVISION)/9_final.def
+
+build/$(REVISION)/9_final.def: build/$(REVISION)/9_final.odb ;
+
+build/$(REVISION)/9_final.odb:
 	$(MAKE) --no-print-directory RELEASE=1.0 REVISION=$(REVISION) routed
 
 # Feed points of the IR analysis, from the release's own routed straps
