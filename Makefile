@@ -44,6 +44,12 @@ RELEASE ?= 2.0
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error RELEASE must be one of $(RELEASES), not '$(RELEASE)')
 endif
+
+# Release 1.0 builds under build/ itself, also when a later release's make
+# calls it with its own folder in the environment.
+ifeq ($(RELEASE),1.0)
+export BUILD_DIR := build
+endif
 ifeq ($(RELEASE),1.1)
 include eco/eco.mk
 endif
