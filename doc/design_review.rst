@@ -597,7 +597,9 @@ corner unless the row says otherwise. Bench runs are those of the release
        scan protocol (Fleurance-DCA interface, section Test mode), and the
        owner's requirement names ``test_mode`` as the gate. The interface now
        asks for ``rst_core_n`` before ``test_mode`` falls after a scan test.
-     - Scan shift simulation of each final netlist (``make scan-shift-final``).
+     - ``test=mbist,sram_faults``: ``test_mode`` raised mid-pass, with the
+       core reset applied in test mode, and no macro edge may see A_BIST_EN
+       or A_BIST_MEN high; the case fails with the bank's gating taken out.
        No simulation shifts with ``test_mode`` at 0
    * - V11
      - Reads during a test. No rule says which ``clk_core`` edge's value a read

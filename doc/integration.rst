@@ -339,8 +339,8 @@ chip takes release 2.0 as a new block: its GDS, netlist, SPEF, LEF (whose
 antenna figures differ) and Liberty views, and new timing of the block in
 the chip. The scan chains have new lengths (one of 1,216 flops and seven of
 1,215), so the chip's scan patterns must be generated again. The spare
-groups have the names and places of release 1.0, in a new placement around
-them.
+groups are release 1.0's by name and count (36 groups), placed again by the
+same rules.
 
 Release 1.1
 -----------

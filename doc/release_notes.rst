@@ -68,7 +68,10 @@ holds.
      - 51,244 cycles
      - 51,244 cycles
 
-Figures are those of run r18. POWER_NOTE
+Figures are those of run r18. During the memory test the block draws
+39.1 mW (base) and 38.8 mW (shrink) over a pass in which one macro takes an
+access in every cycle, and the static IR drop is 1.04 mV and 1.06 mV, within
+the block's share of 18 mV per rail.
 
 The committed hand-off views of release 2.0 are in ``handoff/2.0/REVISION``.
 The LEF abstract and the pin list equal those of release 1.0 apart from

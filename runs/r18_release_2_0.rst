@@ -34,6 +34,19 @@ the run (4 of 4).
 The project's own checks passed on both layouts (9 of 9 each), and so did
 the pin comparison of the two revisions.
 
+The mutant check passed 29 of 30 and 20 of 20 drawn mutants; the survivor
+inverted the gating of A_BIST_EN with ``test_mode`` in ``slot_bank``, since
+no run raised ``test_mode`` during a test. The memory test run now raises it
+mid-pass and applies the core reset in test mode, as after a scan test, and
+the macro model counts every macro edge that still sees a test enable
+(commit 6bcaabe). With the gating taken out of ``slot_bank`` by hand, that
+case failed::
+
+    ERROR: mbist: test_mode during a test: 60 macro edges saw A_BIST_EN or A_BIST_MEN high
+    FAIL  bench        15 of 16 items passed
+
+and on the design it passes, 16 of 16.
+
 Area
 ----
 
