@@ -32,6 +32,7 @@ fleurance-base-1.1,synth_cells,34693
 fleurance-base-1.1,timed_endpoints,42120
 fleurance-base-1.1,wire_length_um,4.16514e+06
 fleurance-base-2.0,bench_lanes,32
+fleurance-base-2.0,bench_mbist_cycles,51244
 fleurance-base-2.0,bench_slot_cycles,30746
 fleurance-base-2.0,cell_area_um2,984430
 fleurance-base-2.0,core_area_um2,2.91354e+06
@@ -80,6 +81,7 @@ fleurance-shrink-1.1,synth_cells,34693
 fleurance-shrink-1.1,timed_endpoints,42120
 fleurance-shrink-1.1,wire_length_um,4.19324e+06
 fleurance-shrink-2.0,bench_lanes,32
+fleurance-shrink-2.0,bench_mbist_cycles,51244
 fleurance-shrink-2.0,bench_slot_cycles,30746
 fleurance-shrink-2.0,cell_area_um2,999858
 fleurance-shrink-2.0,core_area_um2,2.74215e+06
