@@ -6,7 +6,13 @@ Release 2.0
 
 Release 2.0 adds a memory test of the slot buffer's ten SRAMs and is laid out
 again in both revisions, in the outlines, pins and grid of release 1.0. Its
-RTL also holds release 1.1's two changes. RELEASE_RUN_TEXT
+RTL also holds release 1.1's two changes. Run r18 closed both revisions:
+every check of the sign-off command passed, in the layout run and in the
+function checks run again on the final bench. Release 2.0 has not yet passed
+a release run. Run r19, ``make signoff`` with the release bars on a fresh
+clone of commit 168af8b, passed every check of the base revision but the
+record check, whose file lacked the memory test's length, which a later
+commit recorded; it was stopped before it ended (see run r19).
 
 What changed
 ~~~~~~~~~~~~

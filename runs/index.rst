@@ -230,3 +230,14 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 984,430, 999,858
+   * - `r19 <r19_release_attempt.rst>`_
+     - 168af8b
+     - both, releases 1.0, 1.1 and 2.0
+     - release run of release 2.0, stopped before its end; base: every check
+       but record; 1.0 and 1.1 rebuilt byte for byte on another clone
+     - +0.594
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 984,430
