@@ -5,8 +5,8 @@ A fresh clone of commit 168af8b was built and judged by ``make signoff
 SIGNOFF_FLAGS=--release`` with only PATH and HOME set, HOME being a new,
 empty folder, in the project's usual folder, so that the lock was compared.
 Nothing was open: neither signoff/pending nor tb/pending exists. The run
-started at 09:29 and was stopped at STOP_TIME, when the session's time for
-landing ran out, in STOP_STEP.
+started at 09:29 and had not ended when this record was written, at 10:06,
+in the shrink revision's sign-off run.
 
 Two earlier starts were stopped within minutes, each on a fault of the make
 rules that only a fresh clone shows, and fixed before this one: release
@@ -42,7 +42,14 @@ run prints, was missing from ``runs/signoff.csv``. Commit d0ffa7c adds it
 record check is the only item that failed, and no figure differed from the
 record.
 
-SHRINK_TEXT
+Shrink revision
+---------------
+
+The layout, the views and the own checks of the shrink revision passed
+(views, clock, utilization, TopMetal2, equivalence, scan shift, four-state
+reset, path report). Its sign-off run, the pin comparison, the memory test
+power runs and the rebuild of the earlier releases had not ended when this
+record was written.
 
 Earlier releases
 ----------------
