@@ -10,9 +10,11 @@ RTL also holds release 1.1's two changes. Run r18 closed both revisions:
 every check of the sign-off command passed, in the layout run and in the
 function checks run again on the final bench. Release 2.0 has not yet passed
 a release run. Run r19, ``make signoff`` with the release bars on a fresh
-clone of commit 168af8b, passed every check of the base revision but the
-record check, whose file lacked the memory test's length, which a later
-commit recorded; it was stopped before it ended (see run r19).
+clone of commit 168af8b, passed every check of both revisions, the memory
+test power runs and the rebuild of releases 1.0 and 1.1, but failed the
+sign-off's record check of each revision, whose file lacked the memory
+test's length. Commit d0ffa7c recorded it, and the release run is to be
+repeated (see run r19).
 
 What changed
 ~~~~~~~~~~~~

@@ -233,11 +233,11 @@ fill. The record of each run gives the reports and the change that followed.
    * - `r19 <r19_release_attempt.rst>`_
      - 168af8b
      - both, releases 1.0, 1.1 and 2.0
-     - release run of release 2.0, stopped before its end; base: every check
-       but record; 1.0 and 1.1 rebuilt byte for byte on another clone
-     - +0.594
+     - release run of release 2.0: every check but the record of each
+       revision; 1.0 and 1.1 rebuilt byte for byte
+     - +0.594, +0.370
      - 0
-     - +0.057
+     - +0.057, +0.059
      - 0
      - 0
-     - 984,430
+     - 984,430, 999,858

@@ -41,11 +41,12 @@ changed the bench's model, the memory test power run and the make rules):
 every check of the sign-off command passed on both revisions, the own checks
 of both layouts (9 of 9 each) and the pin comparison passed. Release 2.0
 has not yet passed a release run: run r19, `make signoff` with the release
-bars on a fresh clone of commit 168af8b, passed every check of the base
-revision but the record check, whose file lacked the memory test's length
-(recorded since), and was stopped before its end. A release run of the final
-commit is still to be made. The same commit rebuilt the routed DEFs and GDS
-of releases 1.0 and 1.1 byte for byte (run r19).
+bars on a fresh clone of commit 168af8b, passed every check of both
+revisions, the memory test power runs and the pin comparison, but failed the
+sign-off's record check of each revision, whose file lacked the memory
+test's length (recorded since, commit d0ffa7c). A release run of the final
+commit is still to be made. Run r19 also rebuilt the routed DEFs and GDS of
+releases 1.0 and 1.1 byte for byte.
 
 The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
 are patches in `eco/`, release 2.0's in `release2/`. The release notes (doc/release_notes.rst) list what
