@@ -50,8 +50,8 @@ def say(message):
     print(f"lanes16: {message}", flush=True)
 
 
-def bench_sources():
-    design = json.loads(DESIGN.read_text())
+def bench_sources(path):
+    design = json.loads(path.read_text())
     bench = design["bench"]
     sources = [REPO_DIR / name for name in design["files"] + bench["files"]]
     data = [REPO_DIR / name for name in bench.get("data", [])]
@@ -204,14 +204,28 @@ def main():
     parser.add_argument("--library", action="append", default=[], help="cell or macro model, never a top")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
     parser.add_argument("--simulator", help="simulator hook (default: $SIM_RUN)")
+    parser.add_argument("--design", default=str(DESIGN), help="design description that lists the sources and the bench")
+    parser.add_argument("--run", action="append", default=[], metavar="NAME=PLUSARGS",
+                        help="a run beyond the four standard ones, such as 'mbist=+test=mbist +sram_faults'")
     arguments = parser.parse_args()
+    runs = list(RUNS)
+    for text in arguments.run:
+        name, separator, plusargs = text.partition("=")
+        if not separator or not name or not plusargs.split():
+            say(f"FAIL cannot read the run '{text}': give NAME=PLUSARGS")
+            say("0 passed, 1 failed")
+            return 1
+        runs.append((name, plusargs.split()))
+    design_path = Path(arguments.design)
+    if not design_path.is_absolute():
+        design_path = REPO_DIR / design_path
     started = time.time()
 
     # Check the inputs
     try:
-        sources, data, bench_top = bench_sources()
+        sources, data, bench_top = bench_sources(design_path)
     except (OSError, KeyError, ValueError) as error:
-        say(f"FAIL cannot read the bench from {DESIGN.name}: {error}")
+        say(f"FAIL cannot read the bench from {design_path}: {error}")
         say("0 passed, 1 failed")
         return 1
     missing = [path for path in sources + data + [Path(arguments.config)] + [Path(name) for name in arguments.library]
@@ -220,11 +234,11 @@ def main():
         say(f"FAIL missing {', '.join(str(path) for path in missing)}")
         say("0 passed, 1 failed")
         return 1
-    say(f"{bench_top} with the top at {LANES} lanes, {len(sources)} sources, {len(RUNS)} runs")
+    say(f"{bench_top} with the top at {LANES} lanes, {len(sources)} sources, {len(runs)} runs")
 
     passed = []
     failed = []
-    for name, plusargs in RUNS:
+    for name, plusargs in runs:
         run_started = time.time()
         status, lines, problem, log_path = simulate(arguments, name, plusargs, sources, data, arguments.library)
         failures, figures = judge(name, status, lines)
