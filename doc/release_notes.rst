@@ -108,8 +108,9 @@ adds. In addition:
 - No simulation shifts with ``test_mode`` at 0 and ``scan_en`` at 1, which
   the scan protocol never uses. After a scan test the chip must apply
   ``rst_core_n`` before ``test_mode`` falls.
-- The release 2.0 RTL at LANES = 16 was linted but not simulated. CI's run
-  at 16 lanes uses the release 1.0 RTL and bench.
+- At LANES = 16, release 2.0 is simulated at RTL only (``make
+  bench-lanes16-2.0``: smoke, latency, traffic, workload, registers and the
+  memory test with planted faults, all passing), and not laid out.
 
 Release 1.1
 -----------

@@ -168,8 +168,8 @@ integration notes (doc/integration.rst) describe how to use them.
   test (rows U7, U12, U13 in part and U14 of the design review) have one in
   the release 2.0 bench, on the release 2.0 RTL. The release 1.1 bench still
   lacks them.
-- LANES = 16 of release 2.0 was linted but not simulated; `make
-  bench-lanes16` runs release 1.0.
+- At 16 lanes, release 2.0 is simulated at RTL only, by the six runs of
+  `make bench-lanes16-2.0`; release 2.0's other bench runs are at 32 lanes.
 
 ## Using the repository
 
@@ -189,7 +189,8 @@ compares their routed DEFs and GDS with the checksums of their release run in
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on the RTL
-of releases 1.0, 1.1 and 2.0, the testbench of release 1.0 at 16 lanes, and
+of releases 1.0, 1.1 and 2.0, the testbenches of releases 1.0 and 2.0 at 16
+lanes, and
 for release 2.0 synthesis, the layout of the base revision through
 placement, equivalence of the placed
 netlist with the RTL, the early sign-off of the placed layout, the floorplan
@@ -228,6 +229,7 @@ start-up without it (runs r14 and r15).
 | `make RELEASE=1.1 eco-paths REVISION=base` | Worst paths through the rewired spare gates |
 | `make signoff-function-1.0`, `-1.1`, `-2.0` | Function checks of each release's RTL |
 | `make bench-lanes16` | The release 1.0 testbench with the top at 16 lanes |
+| `make bench-lanes16-2.0` | The release 2.0 testbench with the top at 16 lanes, the memory test included |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only its SIGNOFF PASS signs a revision off. Synthesis, layout, simulation
@@ -257,6 +259,16 @@ were given by `make bench-lanes16` at commit 71a96d0.
 | latency, 18 cells checked | first beat within 12 + n cycles | 11 + n, pass |
 | traffic, seed 1 | no bench error, cell time | pass |
 | workload, 48 cells of 8 channels | 62,177 cycles (1.012 of 61,440) | 61,462 cycles (1.0004), pass |
+
+`make bench-lanes16-2.0` runs release 2.0's bench at 16 lanes the same way,
+under `build/lanes16-2.0/`, with the macro model that plants the memory
+test's faults in place of the kit's macro wrapper. Beside the four runs above
+it runs the register test and the memory test with planted faults
+(`+test=registers`, `+test=mbist +sram_faults`). At commit ad26a6e
+it gave the same latency (11 + n) and workload (61,462 cycles) as release 1.0,
+ID 0x0002_0010, and a memory test length of 51,244 cycles, as at 32 lanes;
+all six runs passed. With the compare that never flags planted in a copy of
+the RTL, the memory test run failed with 20 bench errors. CI runs the target.
 
 ## Contents
 
