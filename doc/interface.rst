@@ -619,7 +619,9 @@ selected. A write with both START and ABORT set aborts a running test, and
 neither starts a test nor is refused. An ABORT with no test running, or seen
 at edge X + 1 or later, does nothing. One seen at X, where no operation is
 left, sets ABORTED, and BUSY still falls after X + 3. While BUSY is 1, writes to the mask and
-background bits are ignored. MBIST_STATUS and MBIST_FAIL are read as the
+background bits are ignored. MBIST_FAIL is not cleared by a start. It keeps
+the first failure of the last test that failed, so it is valid only while
+FAIL is 1. MBIST_STATUS and MBIST_FAIL are read as the
 error counters are: a read accepted at edge R returns their value after
 ``clk_core`` edge R - 1.
 
@@ -648,7 +650,10 @@ What the test finds
 March C- finds every stuck-at fault, transition fault, address decoder fault
 and unlinked coupling fault between two cells (inversion, idempotent and
 state coupling) in the array, and the checkerboard adds the coupling faults
-between physically adjacent cells of one word. The read data is checked
+between physically adjacent cells of one word. Run both backgrounds (the
+default) to screen address decoder faults: an address that reaches no word
+and leaves the macro's output at its last value passes the solid background
+alone at every word but the first and the last. The read data is checked
 through each bank's read-data register and the drain's selection, so these
 are tested too. The test does not cover data retention, linked or
 pattern-sensitive faults, faults that show only above ``clk_core`` speed, or

@@ -408,10 +408,14 @@ Testbench
 The testbench plants faults in the behavioural memory of the kit's macro
 model and checks that the controller reports each one with the right macro,
 address and element. The faults are a stuck-at-0 and a stuck-at-1 bit, a bit
-that cannot rise and one that cannot fall, an idempotent coupling fault
-between two words holding physically adjacent cells, and an address decoder
-fault (two addresses reach one word). Each kind is planted in the first and
-the last word and in the first and the last macro. It also runs a test with
+that cannot rise and one that cannot fall, idempotent coupling at the
+aggressor's rise and at its fall, inversion coupling at either edge and state
+coupling, each between two words holding physically adjacent cells, and three
+address decoder faults: two addresses that reach one word, an address that
+reaches no word (its read returns the macro's last output) and an address
+that reaches two words (its read returns their AND). Each kind is planted in
+the first and the last word and in the first and the last macro, with the
+aggressor above and below its victim. It also runs a test with
 no fault, a full slot after each kind of end (pass, fail, abort), every mode
 interaction above, and the datasheet's A_BIST_EN rule as an assertion.
 

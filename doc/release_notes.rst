@@ -101,10 +101,20 @@ adds. In addition:
   selection. It does not cover data retention, linked or pattern-sensitive
   faults, faults seen only above ``clk_core`` speed, or the macros'
   functional input path ahead of their internal port select.
-- The bench plants one kind of coupling fault (an aggressor's rise forces
-  the victim, between vertical neighbours) and one kind of decoder fault
-  (one address remapped onto another word). A coupling fault that only the
+- The bench plants stuck-at, transition, idempotent, inversion and state
+  coupling faults between neighbouring cells, and three kinds of decoder
+  fault (an address remapped onto another word, an address with no word and
+  an address with two words). It plants one fault in a macro at a time, so
+  linked faults are not modelled, and its fault table cannot express a
+  coupling between two bits of one word. A coupling fault that only the
   last element finds at the last word of a pass is not planted.
+- A read that returns an unknown value does not flag a failure in RTL
+  simulation, because the compare treats an unknown mismatch as no mismatch.
+  Silicon reads have no unknown values, but the bench cannot show a fault
+  model whose read would return one.
+- The bench's reference for an address with no word assumes that the
+  macro's output starts the pass at 0, as a full pass leaves it. The bench
+  checks this for its own cases only.
 - No simulation shifts with ``test_mode`` at 0 and ``scan_en`` at 1, which
   the scan protocol never uses. After a scan test the chip must apply
   ``rst_core_n`` before ``test_mode`` falls.

@@ -153,8 +153,9 @@ integration notes (doc/integration.rst) describe how to use them.
 - Memory test. Releases 1.0 and 1.1 have none. Release 2.0's March C- test
   covers the arrays, the read-data registers and the drain's selection; its
   checkerboard rests on the macro's address map as its datasheet and
-  abstract give it, and the bench plants one kind of coupling fault and one
-  kind of decoder fault (see the release notes).
+  abstract give it, and the bench plants one fault at a time in a macro, so
+  linked faults and couplings between bits of one word are not modelled (see
+  the release notes).
 - The Liberty views model the functional mode only, and have not been compared
   with flat timing of the block inside a chip.
 - The IR analysis assumes the chip's TopMetal2 grid given in the integration
