@@ -8,13 +8,12 @@ Release 2.0 adds a memory test of the slot buffer's ten SRAMs and is laid out
 again in both revisions, in the outlines, pins and grid of release 1.0. Its
 RTL also holds release 1.1's two changes. Run r18 closed both revisions:
 every check of the sign-off command passed, in the layout run and in the
-function checks run again on the final bench. Release 2.0 has not yet passed
-a release run. Run r19, ``make signoff`` with the release bars on a fresh
-clone of commit 168af8b, passed every check of both revisions, the memory
-test power runs and the rebuild of releases 1.0 and 1.1, but failed the
-sign-off's record check of each revision, whose file lacked the memory
-test's length. Commit d0ffa7c recorded it, and the release run is to be
-repeated (see run r19).
+function checks run again on the final bench. Release run r20, ``make
+signoff`` with the release bars on a fresh clone of commit d78cda4, signed
+off both revisions (SIGNOFF PASS, 33 passed each), and passed the own
+checks, the pin comparison, the memory test power runs and the rebuild of
+releases 1.0 and 1.1. Run r21 ran the kit's full rule deck (862 rules) on
+the same GDS and found no marker.
 
 What changed
 ~~~~~~~~~~~~

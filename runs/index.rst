@@ -241,3 +241,24 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 984,430, 999,858
+   * - `r20 <r20_release.rst>`_
+     - d78cda4
+     - both, releases 1.0, 1.1 and 2.0
+     - release run of release 2.0: SIGNOFF PASS on both revisions, own
+       checks, memory test power, 1.0 and 1.1 rebuilt byte for byte
+     - +0.594, +0.370
+     - 0
+     - +0.057, +0.059
+     - 0
+     - 0
+     - 984,430, 999,858
+   * - `r21 <r21_full_deck_2_0.rst>`_
+     - d78cda4
+     - both, release 2.0
+     - full rule deck on the release 2.0 GDS, no marker
+     -
+     -
+     -
+     -
+     - 0
+     -

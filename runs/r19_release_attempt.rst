@@ -99,4 +99,4 @@ What is still to run
 Release 2.0 is not signed off with the release bars. Commit d0ffa7c records
 the missing figure, and ``make signoff SIGNOFF_FLAGS=--release`` must run
 again on a fresh clone of the final commit, which takes about 75 minutes on
-this machine.
+this machine. Run r20 did so on commit d78cda4 and passed.

@@ -39,14 +39,14 @@ release 1.0's outlines, pins and grid; its RTL holds release 1.1's changes
 too. Run r18 closed it (commit 6c92083 and the commits after it, which
 changed the bench's model, the memory test power run and the make rules):
 every check of the sign-off command passed on both revisions, the own checks
-of both layouts (9 of 9 each) and the pin comparison passed. Release 2.0
-has not yet passed a release run: run r19, `make signoff` with the release
-bars on a fresh clone of commit 168af8b, passed every check of both
-revisions, the memory test power runs and the pin comparison, but failed the
-sign-off's record check of each revision, whose file lacked the memory
-test's length (recorded since, commit d0ffa7c). A release run of the final
-commit is still to be made. Run r19 also rebuilt the routed DEFs and GDS of
-releases 1.0 and 1.1 byte for byte.
+of both layouts (9 of 9 each) and the pin comparison passed. Run r20, `make
+signoff` with the release bars on a fresh clone of commit d78cda4, gave
+SIGNOFF PASS for fleurance-base-2.0 and fleurance-shrink-2.0 (33 passed
+each, levels not applicable), and passed the own checks of both layouts,
+the pin comparison, the memory test power runs and the byte-for-byte
+rebuild of releases 1.0 and 1.1. Run r19 before it had failed only the
+record check, whose file then lacked the memory test's length. Run r21 ran
+the kit's full rule deck on the same release 2.0 GDS and found no marker.
 
 The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
 are patches in `eco/`, release 2.0's in `release2/`. The release notes (doc/release_notes.rst) list what
@@ -69,7 +69,7 @@ modes at the slow, typical and fast corners.
 | Clock insertion delay, both clocks, slow corner | 3.0 ns at most | 1.91 ns | 1.97 ns |
 | Static IR drop per rail | 3% at most | 0.12% | 0.13% |
 | DRC (release set) and LVS | no marker | 0, LVS pass | 0, LVS pass |
-| DRC with the kit's extra rules | no marker | 0 (run r07; release 1.1: run r17) | 0 (run r07; release 1.1: run r17) |
+| DRC with the kit's extra rules | no marker | 0 (run r07; release 1.1: run r17; release 2.0: run r21) | 0 (run r07; release 1.1: run r17; release 2.0: run r21) |
 | Workload, 48 cells of 8 channels | 31,088 cycles (1.012 of 30,720) | 30,746 cycles (1.0008) | same netlist |
 | First-beat latency | 12 + n cycles | 11 + n | same netlist |
 | Line and branch coverage | 90% | 100%, 100% | |
