@@ -29,3 +29,13 @@ xcheck-synth: $(SYNTH_DIR)/fleurance.v
 
 xcheck-final: $(ROUTED)
 	$(XCHECK) $(CHECKS_DIR)/xcheck_$(REVISION) $(VIEWS)/fleurance.v
+
+# Slot-buffer macro's cell map and the memory test's checkerboard
+# The map is read from the kit's netlist and layout of the macro.
+SRAM_NAME := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+.PHONY: sram-map
+
+sram-map:
+	$(KLAYOUT) -r checks/sram_map.py -rd cdl=$(KIT)/sg13g2_sram/cdl/$(SRAM_NAME).cdl \
+	    -rd gds=$(KIT)/sg13g2_sram/gds/$(SRAM_NAME).gds -rd out=$(CHECKS_DIR)/sram_map
