@@ -154,7 +154,8 @@ datasheet's translation table also names a mirror below bit 12, a line that
 its other entries carry for every width. It contradicts the abstract, whose
 bits 11 and 12 sit side by side in the west sub-array, and a pattern
 inverted below bit 12 would put equal values in those two columns. The
-specification states the map that the checkerboard relies on.
+specification states the map that the checkerboard relies on, and a check
+of the project reads it from the macro's netlist and layout.
 
 Order and length
 ~~~~~~~~~~~~~~~~

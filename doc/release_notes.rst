@@ -92,10 +92,13 @@ Known limitations
 Those of release 1.0 stand, except the memory test, which release 2.0
 adds. In addition:
 
-- The checkerboard rests on the macro's address map as its datasheet and
-  its abstract give it (Fleurance-DCA specification, section Memory test).
-  The datasheet's translation table also names a mirror below bit 12, which
-  the abstract contradicts; no layout of the macro's array was read.
+- The checkerboard's map of the macro (Fleurance-DCA specification, section
+  Memory test) is read from the kit's netlist and layout of the macro by
+  ``make sram-map``, whose netlist trace holds the clock phases of a write
+  and takes registers as loaded. The layout is tied to the netlist through
+  its labels on the extracted metal, and no device-level comparison of the
+  two was run. The datasheet's mirror below bit 12 and its inverted row
+  order are not in the macro.
 - The memory test covers the arrays, the read-data registers and the drain's
   selection. It does not cover data retention, linked or pattern-sensitive
   faults, faults seen only above ``clk_core`` speed, or the macros'

@@ -320,8 +320,8 @@ the current one), or the end sequence starts.
 Data backgrounds and address map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The checkerboard relies on this map of the macro, from its datasheet's
-address scrambling and its abstract's pin order:
+The checkerboard relies on this map of the macro's 64 rows and 256 columns
+of bit cells, read from the kit's netlist and layout of the macro:
 
 .. list-table::
    :header-rows: 1
@@ -329,22 +329,32 @@ address scrambling and its abstract's pin order:
    * - Item
      - Map
    * - Row
-     - Address bits 7:2, inverted by the row scrambling
-   * - Column within a data bit's group of four
-     - Address bits 1:0
+     - Address bits 7:2, row 0 at the bottom, beside the column circuits
    * - Data bits 0 to 31
-     - West of the row decoder, columns mirrored
+     - West of the row decoder, bit 0 at the west edge, column
+       4d + 3 - A[1:0]
    * - Data bits 32 to 63
-     - East of the row decoder
+     - East of the row decoder, bit 32 beside it, column
+       128 + 4(d - 32) + A[1:0]
 
 A cell's row parity is ``A[2]`` and its column parity ``A[0]`` (inverted in
-the mirrored half), and neighbouring groups meet with opposite column
-parity. So ``A[0] xor A[2]`` on every data bit is a checkerboard, and one
-register drives all 64 ``A_BIST_DIN`` pins of every macro. The datasheet's
-translation table also names a mirror below bit 12, which the abstract
-contradicts for this macro (bits 11 and 12 sit side by side west of the
-decoder); a pattern inverted below bit 12 would leave those two columns
-equal.
+the west half), and neighbouring groups meet with opposite column parity.
+So ``A[0] xor A[2]`` on every data bit is a checkerboard, and one register
+drives all 64 ``A_BIST_DIN`` pins of every macro. No column inverts the
+data, so a stored 1 is on the same storage node in every column.
+
+``make sram-map`` (``checks/sram_map.py``) derives the map from the macro's
+netlist (row register, row and column decoders, column multiplexers, data
+bits) and from its layout (bit cell places, tied to the netlist by the
+labels on the extracted metal), and stops if the two differ in any of the
+16,384 cells or if the test port writes another cell than the functional
+port. It then checks that the checkerboard puts opposite values in every
+pair of adjacent cells: 16,128 vertical pairs, across the tap rows
+included, and 16,256 horizontal ones. Only the 64 pairs that face each
+other across the row decoder, 64.7 um apart, hold equal values. The
+datasheet's translation table gives an inverted row order and a mirror
+below bit 12, and neither is in this macro. Bits 11 and 12 sit side by side
+west of the decoder, with opposite values at their common edge.
 
 Read path and compare
 ~~~~~~~~~~~~~~~~~~~~~

@@ -151,11 +151,11 @@ integration notes (doc/integration.rst) describe how to use them.
 ## Open points
 
 - Memory test. Releases 1.0 and 1.1 have none. Release 2.0's March C- test
-  covers the arrays, the read-data registers and the drain's selection; its
-  checkerboard rests on the macro's address map as its datasheet and
-  abstract give it, and the bench plants one fault at a time in a macro, so
-  linked faults and couplings between bits of one word are not modelled (see
-  the release notes).
+  covers the arrays, the read-data registers and the drain's selection. Its
+  checkerboard's map is read from the kit's netlist and layout of the macro
+  (`make sram-map`), with no device-level comparison of the two. The bench
+  plants one fault at a time in a macro, so linked faults and couplings
+  between bits of one word are not modelled (see the release notes).
 - The Liberty views model the functional mode only, and have not been compared
   with flat timing of the block inside a chip.
 - The IR analysis assumes the chip's TopMetal2 grid given in the integration
@@ -191,12 +191,13 @@ compares their routed DEFs and GDS with the checksums of their release run in
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on the RTL
 of releases 1.0, 1.1 and 2.0, the testbenches of releases 1.0 and 2.0 at 16
-lanes, and
-for release 2.0 synthesis, the layout of the base revision through
-placement, equivalence of the placed
-netlist with the RTL, the early sign-off of the placed layout, the floorplan
-and scan check, the four-state reset check and the scan shift simulation,
-and it ends with a line `N passed, N failed`. It takes a few minutes.
+lanes, and for release 2.0 synthesis, the layout of the base revision
+through placement, equivalence of the placed netlist with the RTL, the
+early sign-off of the placed layout, the floorplan and scan check, the
+four-state reset check and the scan shift simulation. It also checks the
+slot-buffer macro's map, read from the kit's netlist and layout, against
+the memory test's checkerboard. It ends with a line `N passed, N failed`
+and takes a few minutes.
 
 `make signoff` builds both revisions of release 2.0 from a clean checkout to
 GDS and the hand-off views, runs the sign-off command on each, runs the
@@ -231,6 +232,7 @@ start-up without it (runs r14 and r15).
 | `make signoff-function-1.0`, `-1.1`, `-2.0` | Function checks of each release's RTL |
 | `make bench-lanes16` | The release 1.0 testbench with the top at 16 lanes |
 | `make bench-lanes16-2.0` | The release 2.0 testbench with the top at 16 lanes, the memory test included |
+| `make sram-map` | The slot-buffer macro's cell map from the kit's netlist and layout, and the checkerboard on it |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only its SIGNOFF PASS signs a revision off. Synthesis, layout, simulation
