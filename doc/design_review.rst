@@ -763,7 +763,9 @@ corner unless the row says otherwise. Bench runs are those of the release
        checkerboard is A[0] xor A[2] on every bit, and the specification gives
        the map and its sources.
      - The macro model checks the data of every BIST write of both backgrounds
-       against the map
+       against the map. ``make sram-map`` reads the map from the macro's
+       netlist and layout: the mirror lies at the decoder, and every
+       adjacent pair holds opposite values
    * - V23
      - Adjacent cells in one word. Under the plan's own map, bits 11 and 12 of
        one word face each other (x = 0 of both) in all 64 rows. These are the
