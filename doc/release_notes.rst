@@ -13,7 +13,9 @@ signoff`` with the release bars on a fresh clone of commit d78cda4, signed
 off both revisions (SIGNOFF PASS, 33 passed each), and passed the own
 checks, the pin comparison, the memory test power runs and the rebuild of
 releases 1.0 and 1.1. Run r21 ran the kit's full rule deck (862 rules) on
-the same GDS and found no marker.
+the same GDS and found no marker. Release run r22 repeated it on commit
+94b6bff, with the memory test bench's added fault kinds, and passed with
+the same layouts.
 
 What changed
 ~~~~~~~~~~~~

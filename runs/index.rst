@@ -262,3 +262,14 @@ fill. The record of each run gives the reports and the change that followed.
      -
      - 0
      -
+   * - `r22 <r22_release.rst>`_
+     - 94b6bff
+     - both, releases 1.0, 1.1 and 2.0
+     - release run of release 2.0 with the extended memory test bench:
+       SIGNOFF PASS on both revisions, layouts equal to r20's
+     - +0.594, +0.370
+     - 0
+     - +0.057, +0.059
+     - 0
+     - 0
+     - 984,430, 999,858

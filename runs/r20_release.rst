@@ -70,4 +70,4 @@ The kit's extra rules are not part of the release deck at this size (the
 sign-off notes "the kit's extra rules were not run"). Run r21 ran them on the
 same GDS. Density rules were not checked, because the chip fills the block's
 area. Later commits change the memory test bench and documents, so run r22
-repeats the release run on them.
+repeated the release run on them, and passed.

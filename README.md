@@ -47,6 +47,8 @@ the pin comparison, the memory test power runs and the byte-for-byte
 rebuild of releases 1.0 and 1.1. Run r19 before it had failed only the
 record check, whose file then lacked the memory test's length. Run r21 ran
 the kit's full rule deck on the same release 2.0 GDS and found no marker.
+Run r22 repeated the release run on commit 94b6bff, whose bench plants six
+more kinds of memory fault, with the same result and the same layouts.
 
 The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
 are patches in `eco/`, release 2.0's in `release2/`. The release notes (doc/release_notes.rst) list what
