@@ -38,9 +38,12 @@ LAYOUT_KIND := full
 # Release 1.0 is built from the sources at the top. Release 1.1 is a
 # metal-only ECO of the routed 1.0 database (see eco/eco.mk), and release 2.0
 # a new layout of sources that release2/ changes (see release2/release.mk).
-# Both are built under build/vRELEASE. The newest release is the default.
-RELEASES := 1.0 1.1 2.0
-RELEASE ?= 2.0
+# Release 2.0-160 is release 2.0's 160 MHz speed grade, a new layout of
+# release 2.0's sources with the changes of grade160/ (see
+# grade160/release.mk). Each is built under build/vRELEASE. The newest
+# release is the default.
+RELEASES := 1.0 1.1 2.0 2.0-160
+RELEASE ?= 2.0-160
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error RELEASE must be one of $(RELEASES), not '$(RELEASE)')
 endif
@@ -56,6 +59,9 @@ endif
 ifeq ($(RELEASE),2.0)
 include release2/release.mk
 endif
+ifeq ($(RELEASE),2.0-160)
+include grade160/release.mk
+endif
 
 .DELETE_ON_ERROR:
 .PHONY: all lint synth layout routed views handoff handoff-install picture path-report signoff signoff-run signoff-full-deck signoff-revision clock-check utilization-check topmetal2-check pin-compare equiv-final equiv equiv-synth early floorplan-check signoff-function release-sources ci FORCE
@@ -68,8 +74,8 @@ all: layout
 # alone, so a step reruns when its inputs change content, not date.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(2)"; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "make: new inputs for $@"; fi
+	@{ echo "$(2)"; sha256sum $(1); } > $@.$$$$.new && \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; echo "make: new inputs for $@"; fi
 endef
 
 FORCE:
