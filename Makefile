@@ -351,7 +351,7 @@ endif
 
 # Continuous integration
 # Every check runs even after one has failed, and the last line counts them.
-CI_CHECKS := signoff-function-1.0 signoff-function-1.1 signoff-function-2.0 bench-lanes16 bench-lanes16-2.0 synth layout equiv early floorplan-check xcheck scan-shift sram-map
+CI_CHECKS := signoff-function-1.0 signoff-function-1.1 signoff-function-2.0 signoff-function-2.0-160 bench-lanes16 bench-lanes16-2.0 bench-lanes16-2.0-160 synth layout equiv early floorplan-check xcheck scan-shift sram-map
 
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \

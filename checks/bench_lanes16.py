@@ -54,14 +54,15 @@ def bench_sources(path):
     design = json.loads(path.read_text())
     bench = design["bench"]
     sources = [REPO_DIR / name for name in design["files"] + bench["files"]]
+    period = float(design["clocks"][0]["period_ns"])
     data = [REPO_DIR / name for name in bench.get("data", [])]
-    return sources, data, bench["top"]
+    return sources, data, bench["top"], period
 
 
 # Run one test in its own folder
 # The bench opens its known-answer files relative to the folder it runs in,
 # so every data folder of the bench is linked into the run's folder.
-def simulate(arguments, name, plusargs, sources, data, libraries):
+def simulate(arguments, name, plusargs, sources, data, libraries, period):
     work = Path(arguments.work) / name
     work.mkdir(parents=True, exist_ok=True)
     for folder in data:
@@ -77,6 +78,7 @@ def simulate(arguments, name, plusargs, sources, data, libraries):
     for library in libraries:
         command += ["--library", str(library)]
     command += [str(path) for path in sources] + [str(Path(arguments.config).resolve())] + plusargs
+    command.append(f"+period_ns={period}")
     log_path = work / "simulation.log"
     say(f"{name}: simulating {' '.join(plusargs)}, log in {log_path}")
 
@@ -223,7 +225,7 @@ def main():
 
     # Check the inputs
     try:
-        sources, data, bench_top = bench_sources(design_path)
+        sources, data, bench_top, period = bench_sources(design_path)
     except (OSError, KeyError, ValueError) as error:
         say(f"FAIL cannot read the bench from {design_path}: {error}")
         say("0 passed, 1 failed")
@@ -234,13 +236,14 @@ def main():
         say(f"FAIL missing {', '.join(str(path) for path in missing)}")
         say("0 passed, 1 failed")
         return 1
-    say(f"{bench_top} with the top at {LANES} lanes, {len(sources)} sources, {len(runs)} runs")
+    say(f"{bench_top} with the top at {LANES} lanes, {len(sources)} sources, {len(runs)} runs, "
+        f"clk_core period {period} ns")
 
     passed = []
     failed = []
     for name, plusargs in runs:
         run_started = time.time()
-        status, lines, problem, log_path = simulate(arguments, name, plusargs, sources, data, arguments.library)
+        status, lines, problem, log_path = simulate(arguments, name, plusargs, sources, data, arguments.library, period)
         failures, figures = judge(name, status, lines)
         if problem:
             failures.insert(0, problem)

@@ -7,13 +7,9 @@ include = ["signoff/fleurance-160.toml"]
 # The workload is one full memory test of every macro with both backgrounds,
 # and the power is taken over its first pass, where macro 0 takes an access
 # in every cycle: an average over the whole test would spread each macro's
-# accesses over all ten. The block's share of the IR budget is 18 mV per
-# rail.
+# accesses over all ten. The block's share of the IR budget, 18 mV per
+# rail, is a goal of the configuration that this one extends.
 [power]
 workload = "+test=mbist_power"
 from_ns = "mbist_window_from_ns"
 to_ns = "mbist_window_to_ns"
-
-[[goal]]
-figure = "ir_drop_mv"
-max = 18

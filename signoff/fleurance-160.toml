@@ -21,6 +21,13 @@ start = "build/$revision/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 160 MHz grade changes the base layers inside the block, and the chip keeps the block's edge of release 1.0"
 
+# The block's share of the IR budget
+# The chip keeps 18 mV per rail for the block beside the locked 3%, at the
+# workload and during the memory test, whose run includes this file.
+[[goal]]
+figure = "ir_drop_mv"
+max = 18
+
 # A compare that never flags
 # The memory test then passes every macro, faulty or not. The bench must
 # fail on it.
