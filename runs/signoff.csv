@@ -31,6 +31,23 @@ fleurance-base-1.1,slot_cycles_over_nominal,1.00085
 fleurance-base-1.1,synth_cells,34693
 fleurance-base-1.1,timed_endpoints,42120
 fleurance-base-1.1,wire_length_um,4.16514e+06
+fleurance-base-160,bench_lanes,32
+fleurance-base-160,bench_mbist_cycles,51244
+fleurance-base-160,bench_slot_cycles,30746
+fleurance-base-160,cell_area_um2,995033
+fleurance-base-160,core_area_um2,2.91354e+06
+fleurance-base-160,die_area_um2,2.99017e+06
+fleurance-base-160,excepted_endpoints,1466
+fleurance-base-160,exceptions,9
+fleurance-base-160,hold_slack_ns,0.055307
+fleurance-base-160,max_delays_ns,27.415
+fleurance-base-160,period_ns,6.25
+fleurance-base-160,power_mw,152.187
+fleurance-base-160,setup_slack_ns,0.049047
+fleurance-base-160,slot_cycles_over_nominal,1.00085
+fleurance-base-160,synth_cells,34868
+fleurance-base-160,timed_endpoints,42589
+fleurance-base-160,wire_length_um,4.11499e+06
 fleurance-base-2.0,bench_lanes,32
 fleurance-base-2.0,bench_mbist_cycles,51244
 fleurance-base-2.0,bench_slot_cycles,30746
@@ -80,6 +97,23 @@ fleurance-shrink-1.1,slot_cycles_over_nominal,1.00085
 fleurance-shrink-1.1,synth_cells,34693
 fleurance-shrink-1.1,timed_endpoints,42120
 fleurance-shrink-1.1,wire_length_um,4.19324e+06
+fleurance-shrink-160,bench_lanes,32
+fleurance-shrink-160,bench_mbist_cycles,51244
+fleurance-shrink-160,bench_slot_cycles,30746
+fleurance-shrink-160,cell_area_um2,996621
+fleurance-shrink-160,core_area_um2,2.74215e+06
+fleurance-shrink-160,die_area_um2,2.81718e+06
+fleurance-shrink-160,excepted_endpoints,1466
+fleurance-shrink-160,exceptions,9
+fleurance-shrink-160,hold_slack_ns,0.057948
+fleurance-shrink-160,max_delays_ns,27.415
+fleurance-shrink-160,period_ns,6.25
+fleurance-shrink-160,power_mw,151.996
+fleurance-shrink-160,setup_slack_ns,0.11334
+fleurance-shrink-160,slot_cycles_over_nominal,1.00085
+fleurance-shrink-160,synth_cells,34868
+fleurance-shrink-160,timed_endpoints,42589
+fleurance-shrink-160,wire_length_um,4.15313e+06
 fleurance-shrink-2.0,bench_lanes,32
 fleurance-shrink-2.0,bench_mbist_cycles,51244
 fleurance-shrink-2.0,bench_slot_cycles,30746
