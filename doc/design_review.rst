@@ -8,7 +8,9 @@ test or run that covers it. Rows R1 to R10 were found in the plan before the
 design work started, and rows S1 to S4 in the outcomes that the plan gave at
 the ports. Rows T1 to T11 were found while the plan's figures were worked out
 and the block was built. Rows U1 to U14, in their own table below, were found
-in the plan of release 1.1. Where no fix was needed, the row says why.
+in the plan of release 1.1, rows V1 onward in that of release 2.0, and rows
+G1 to G5 and W1 to W13 in the job and the timing plan of the 160 MHz grade.
+Where no fix was needed, the row says why.
 
 A bench run is named by its plusargs, as the sign-off command names it
 (``test=traffic,seed=1``), and the table quotes the bench message that fails
@@ -805,3 +807,168 @@ corner unless the row says otherwise. Bench runs are those of the release
        the fault, without editing the kit's model.
      - ``test=mbist,sram_faults``: bits that cannot rise or fall at words 0 and
        255
+
+160 MHz grade
+-------------
+
+Rows G1 to G5 are faults found in the job of the 160 MHz grade as first
+drafted, before the work started. Rows W1 to W13 come from a review of the
+grade's first timing plan (Fleurance-DCA 160 MHz speed grade timing plan)
+against the block owner's requirements, the job, the locked limits and the
+reports of the first layouts; the review ran no tool. Runs r23 and r24 are
+the grade's closing and release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Three exceptions carry the 140 MHz period: the A_BIST_EN bound of
+       6.93 ns, the resets' 3.5 ns and scan_in's 7.1428 ns. The Liberty has
+       no check on A_BIST_EN, so at 6.25 ns a broadcast that arrives after
+       the next edge passes sign-off while the macro sees the change with its
+       first operation.
+     - high
+     - Taken. The grade's functional constraints compute every bound from
+       ``core_period`` (6.04, 3.125 and 6.25 ns), with the reason beside it,
+       and the plan lists them.
+     - Sign-off timing and exceptions of the grade (r23, r24); the plan's
+       table of bounds
+   * - G2
+     - Sign-off runs the bench at the design description's first clock, and
+       release 2.0's says 7.1428 ns. Copied as it stands, the grade's bench,
+       gate simulation and workload power would run at 140 MHz and pass,
+       with power about 14% low.
+     - medium
+     - Taken. ``grade160/design.json`` gives 6.25 and 12.5 ns, the grid
+       estimate reads the period from the constraints, and the reset
+       four-state and 16-lane benches run at 6.25 ns.
+     - Bench logs' ``clk_core period 6.2500 ns`` lines (r23, r24); power at
+       160 MHz in r23
+   * - G3
+     - Nothing checks that the grade keeps release 2.0's cycle timing at the
+       ports. A register added on the worst crossbar path would move the first
+       beat to 12 + n and pass every check.
+     - medium
+     - Taken. The grade changes no RTL, so every port keeps its cycles; the
+       integration and release notes state what changes in ns.
+     - ``test=latency`` on RTL and both netlists (first beat 11 + n),
+       ``test=workload`` (30,746 cycles), r23
+   * - G4
+     - The grade's release run was to compare release 2.0's rebuild with run
+       r22, but the checksum file listed releases 1.0 and 1.1 only, and r22
+       recorded 8-digit prefixes.
+     - medium
+     - Taken. A rebuild of release 2.0's release commit gave full sums with
+       r22's prefixes, and ``grade160/releases.sha256`` holds all twelve.
+     - ``make releases-rebuilt`` in the grade's release run r24
+   * - G5
+     - The workload's IR drop was held only to the chip's 3% (36 mV), while
+       the block's share in the integration notes and the grid sizing is
+       18 mV.
+     - low
+     - Taken. The grade's sign-off holds the workload and the memory test to
+       18 mV per rail beside the locked 3% (the first plan had the goal in
+       the memory test run only, W1).
+     - ``goals`` of the grade's sign-off and of ``make mbist-power`` (r23,
+       r24)
+   * - W1
+     - The workload run of the grade still had no 18 mV goal; only the
+       memory test run held it.
+     - medium
+     - Taken, as G5.
+     - As G5
+   * - W2
+     - The first read gate tap hung the macro's clock driver on the gate's
+       net, or a level above, with no check of edge, size or reach, although
+       the gates stand 267 to 716 um from their macros.
+     - medium
+     - Taken. The tap goes through a buffer placed beside the tapped level's
+       driver, the new wire keeps the tree's 0.12 ns edge aim and the tapped
+       net that aim or its own edge, the tapped level is sized up as the
+       branch walk does, a tap that gains nothing is undone, and at most
+       three levels are tried. Each macro's tap is logged.
+     - Clock tree stage log, sign-off clocks and electrical, own clock check
+       (r23, r24)
+   * - W3
+     - The lead was judged once, on the tree stage's estimates, the trigger
+       (0.3 ns) left the class's worst macro alone, and nothing warned when a
+       macro stayed short.
+     - medium
+     - Taken in part. The aim is 0.5 ns and a macro under it is warned of.
+       Two macros, 9 of both revisions, stay under it, since no level gains
+       within the edge aim; the trigger is not slack-based.
+     - SRAM read class at the routed layouts and the clock check's macro
+       leads, every corner (r23)
+   * - W4
+     - The plan gave no sign-off, hold or shift figures, and the base
+       revision closed by 0.034 ns at ``chip_ready``, 0.35 ns under the tree
+       stage's figure, with no cause given.
+     - medium
+     - Taken. The run record gives sign-off slack at every corner in both
+       modes. The port path carries 0.59 ns of hold cells that hold repair
+       placed for the port's 0 ns minimum input delay. The ECO keeps 0.05 ns
+       of setup margin.
+     - r23 path reports and sign-off timing
+   * - W5
+     - The plan's causes for the control, accumulator and crossbar classes
+       did not match the reports.
+     - low
+     - Taken. Each cause quotes the worst path of its report.
+     - The reports of runs r22 (at 6.25 ns) and r23
+   * - W6
+     - The plan stated the first sign-off miss, the equivalence proof and the
+       input setup without a run behind them.
+     - low
+     - Taken. The plan names the run of each figure and says which were not
+       kept.
+     - r23
+   * - W7
+     - The design description and the reset bench type the period instead of
+       computing it, and no check compares them with ``core_period``.
+     - low
+     - Taken in part. The plan says which figures are typed, and each bench
+       prints its period. No check compares them.
+     - Bench and four-state check logs (r23)
+   * - W8
+     - The placement goal of -0.36 ns looked like a twentieth of the 140 MHz
+       period, with no basis written down.
+     - low
+     - Taken. It is a twentieth of the period, computed from it.
+     - Placement log (r23)
+   * - W9
+     - The plan did not state what changes at the ports in ns: the clock
+       latency to balance to, the Liberty views and the share of the period
+       that the budgets take.
+     - low
+     - Taken in the integration notes, section 160 MHz grade.
+     - Clock check and Liberty views of r23
+   * - W10
+     - The path report claimed to judge any stage but used placement
+       estimates for routed stages.
+     - low
+     - Taken. It accepts only the placed, tree and final stages.
+     - None needed
+   * - W11
+     - No area figure stood behind the repair-based fixes.
+     - low
+     - Taken. The run record gives the routed cell area of both grades.
+     - Utilization check (r23)
+   * - W12
+     - The 16-lane bench ran at the 140 MHz default.
+     - low
+     - Taken. It passes each design description's first clock, and
+       ``make bench-lanes16-2.0-160`` runs the grade's.
+     - CI
+   * - W13
+     - The specification's 160 MHz budget table disagreed with the measured
+       classes.
+     - low
+     - Taken. The table is marked as first-order estimates and points to the
+       plan's measured figures.
+     - None needed

@@ -54,7 +54,8 @@ pins keep their order and x positions and move down with the north edge.
 Clocks
 ------
 
-You deliver two clocks. ``clk_core`` runs at 140 MHz. ``cfg_clk`` is
+You deliver two clocks. ``clk_core`` runs at 140 MHz, or at 160 MHz in the
+160 MHz grade (see `160 MHz grade`_). ``cfg_clk`` is
 ``clk_core`` divided by two at the chip top, with its rising edges on every
 second rising edge of ``clk_core``. The ``cfg_clk`` port must get the divided
 clock itself, not ``clk_core`` with an enable, because the block times the
@@ -324,6 +325,61 @@ the scan patterns cannot control, so your pattern generator must treat it as
 unknown. Releases 1.0 and 1.1 have no memory test: their BIST ports are tied
 inactive, and the memories are reached only through the function.
 
+160 MHz grade
+-------------
+
+Release 2.0-160 is release 2.0 closed for ``clk_core`` at 160 MHz
+(6.25 ns) and ``cfg_clk`` at 80 MHz (12.5 ns), still divided by two at the
+chip top and synchronous with it. Scan shift stays at 50 MHz. Its function,
+registers and ID (0x0002_0020) are release 2.0's, so software cannot tell the
+grades apart; the part number does. Its ports, pins and outlines are those
+of release 1.0, which its sign-off checks against the release 1.0 layout,
+and its pin lists equal release 2.0's apart from their title lines.
+
+Nothing changes at the ports in cycles: the first beat still comes 11 + n
+``clk_core`` cycles after a cell's last descriptor, a slot of 48 cells of 8
+channels still takes 30,746 cycles, and every register access keeps its
+cycle counts. A memory test takes 51,244 cycles, 0.320 ms at 160 MHz. The
+port budgets are the same figures in ns (see `Port budgets`_), so they take
+a larger share of the shorter cycle outside the block.
+
+The grade is a new layout of both revisions, so a chip takes all of its
+views again: GDS, netlist, SPEF, LEF (whose antenna figures differ) and the
+Liberty views, which are written at the grade's clocks. The scan chains
+are stitched again by location, so the chip's scan patterns must be
+generated again. The block's clock latencies and IR figures at 160 MHz are
+given below (run r23; the latencies are the own clock check's mean arrival
+at the registers); balance the chip's trees to the grade's latencies, not
+to release 2.0's. For ``clk_core`` at the slow corner your tree adds about
+1.17 ns (base) or 1.32 ns (shrink) before the port to reach 3.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 160 MHz grade
+     - Base
+     - Shrink
+   * - ``clk_core`` latency, slow, typical, fast (mean arrival)
+     - 1.83, 1.14, 0.75 ns
+     - 1.68, 1.04, 0.67 ns
+   * - ``cfg_clk`` latency, slow, typical, fast (mean arrival)
+     - 1.83, 1.16, 0.79 ns
+     - 1.65, 1.03, 0.70 ns
+   * - Static IR drop at the workload, worst rail
+     - 1.91 mV (VSS)
+     - 1.77 mV (VDD)
+   * - Static IR drop and power during the memory test, one pass
+     - 1.34 mV (VSS), 44.5 mW
+     - 1.21 mV (VSS), 45.0 mW
+   * - Power at the workload, typical corner
+     - 152.2 mW
+     - 152.0 mW
+
+The committed views are under ``handoff/2.0-160/REVISION``, and ``make
+views`` (the default release) builds the rest under
+``build/v2.0-160/REVISION``. Release 2.0 at 140 MHz stays released and is
+built with ``RELEASE=2.0``.
+
 Release 2.0
 -----------
 
@@ -386,14 +442,16 @@ Hand-off views
 
 The views that you read without running the flow are committed for each
 revision and release: release 1.0's under ``handoff/REVISION``, release
-1.1's under ``handoff/1.1/REVISION`` and release 2.0's under
-``handoff/2.0/REVISION``. ``make handoff REVISION=base`` (or ``shrink``)
-writes release 2.0's under ``build/v2.0/REVISION/handoff`` from the routed
-layout, each with a first line that names the make target, and the sign-off
-run compares the committed copies with the ones just built; ``RELEASE=1.0``
-and ``RELEASE=1.1`` select an earlier release. The other views are built
-only, under ``build/v2.0/REVISION`` (``build/REVISION`` for release 1.0), by
-``make views``.
+1.1's under ``handoff/1.1/REVISION``, release 2.0's under
+``handoff/2.0/REVISION`` and the 160 MHz grade's under
+``handoff/2.0-160/REVISION``. ``make handoff REVISION=base`` (or ``shrink``)
+writes the 160 MHz grade's under ``build/v2.0-160/REVISION/handoff`` from the
+routed layout, each with a first line that names the make target, and the
+sign-off run compares the committed copies with the ones just built;
+``RELEASE=1.0``, ``RELEASE=1.1`` and ``RELEASE=2.0`` select an earlier
+release. The other views are built only, under ``build/v2.0-160/REVISION``
+(``build/vRELEASE/REVISION`` for releases 1.1 and 2.0, ``build/REVISION``
+for release 1.0), by ``make views``.
 
 .. list-table::
    :header-rows: 1

@@ -27,12 +27,14 @@ are both high, and valid, once high, holds with its data until that edge.
      - in
      - 1
      -
-     - Core clock, 140 MHz (7.1428 ns)
+     - Core clock, 140 MHz (7.1428 ns), or 160 MHz (6.25 ns) in the 160 MHz
+       grade
    * - ``cfg_clk``
      - in
      - 1
      -
-     - Register clock, 70 MHz, divided by two from ``clk_core`` at the chip top
+     - Register clock, 70 MHz (80 MHz in the 160 MHz grade), divided by two
+       from ``clk_core`` at the chip top
    * - ``rst_core_n``
      - in
      - 1
@@ -609,7 +611,8 @@ START or ABORT at ``clk_core`` edge W + 1, which is called S or B below.
        after E + 2
 
 A default test (10 macros, both backgrounds, 20 passes) takes 51,244 cycles
-from S to the edge at which BUSY falls, 0.366 ms at 140 MHz. In general it
+from S to the edge at which BUSY falls, 0.366 ms at 140 MHz and 0.320 ms at
+160 MHz. In general it
 takes 2,562P + 4 cycles.
 
 A START is refused, and only REFUSED is set, if the core is active (STATUS

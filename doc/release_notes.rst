@@ -1,6 +1,102 @@
 Fleurance-DCA release notes
 ===========================
 
+Release 2.0-160, the 160 MHz grade
+----------------------------------
+
+Release 2.0-160 is release 2.0 closed for the SoC's faster grade, with
+``clk_core`` at 160 MHz (6.25 ns) and ``cfg_clk`` at 80 MHz (12.5 ns). It
+keeps release 2.0's RTL, function, registers and ID (0x0002_0020), and
+both revisions are placed and routed again in release 1.0's outlines, pins
+and grid. Run r23 closed both revisions on the layouts of commit 5b90788:
+every check of the sign-off command passed (SIGNOFF PASS, 32 passed each),
+with the own checks, the pin comparison and the memory test power runs.
+
+What changed
+~~~~~~~~~~~~
+
+- The clocks: ``clk_core`` 6.25 ns and ``cfg_clk`` 12.5 ns, still divided
+  by two at the chip top and synchronous. Scan shift stays at 50 MHz.
+- Nothing at the ports in cycles: the first beat comes 11 + n cycles after
+  a cell's last descriptor, a slot of 48 cells of 8 channels takes 30,746
+  cycles and a memory test 51,244 cycles (0.320 ms). The port budgets keep
+  their figures in ns, so they take a larger share of the cycle.
+- The layouts, and with them every view. The clock latencies that a chip
+  balances to are new (Fleurance-DCA integration notes, section 160 MHz
+  grade).
+
+How it was made
+~~~~~~~~~~~~~~~
+
+Fleurance-DCA 160 MHz speed grade timing plan gives each path class at
+6.25 ns before and after, with its cause and fix, and the bounds derived
+from the period. Its review is in Fleurance-DCA design review (rows G1 to
+G5 and W1 to W13). No RTL changes. The flow repairs at the grade's clock,
+and the clock tree stage clocks each SRAM ahead of its read-data registers
+through its bank's read gate where the branch walk of release 2.0 leaves
+the lead short, since the read path's clock to output (5.55 ns with the
+derate at the slow corner) and setup leave nothing of 6.04 ns otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Shrink
+   * - Die area (unchanged from release 1.0)
+     - 2,990,167 um2
+     - 2,817,183 um2
+   * - Scan netlist, utilization (limit 44%, 48% at most)
+     - 43.57%
+     - 47.70%
+   * - Setup slack, worst mode and corner (release 2.0 at 140 MHz in brackets)
+     - +0.049 ns (+0.594 ns)
+     - +0.113 ns (+0.370 ns)
+   * - Hold slack, worst mode and corner
+     - +0.055 ns (+0.057 ns)
+     - +0.058 ns (+0.059 ns)
+   * - Clock insertion, slow corner (limit 3.0 ns)
+     - 1.91 ns
+     - 1.79 ns
+   * - Power at the workload, typical corner
+     - 152.2 mW (132.3 mW)
+     - 152.0 mW (132.6 mW)
+   * - Static IR drop at the workload, worst rail (share 18 mV)
+     - 1.91 mV
+     - 1.77 mV
+   * - Power and IR drop during the memory test, one pass
+     - 44.5 mW, 1.34 mV
+     - 45.0 mW, 1.21 mV
+   * - Routed standard-cell area
+     - 995,033 um2
+     - 996,621 um2
+
+Figures are those of run r23.
+
+The committed hand-off views of the grade are in ``handoff/2.0-160/REVISION``.
+The pin lists equal release 2.0's apart from their title lines; the LEF
+abstracts differ in their antenna figures and the Liberty views in their
+timing tables.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 2.0 stand. In addition:
+
+- Two macros (9 in both revisions) lead their read-data registers by less
+  than the clock tree stage's aim of 0.5 ns (0.24 and 0.10 ns on the
+  stage's estimate), since no level of their branch gains within the
+  tree's edge aim. Their read paths still keep 0.44 ns (base) and
+  0.29 ns (shrink) at sign-off's slow corner.
+- The design description and the reset four-state bench type the grade's
+  period rather than computing it from the constraints. Each bench prints
+  the period it ran at, but no check compares it with the constraints.
+- The grade's setup margin at sign-off is small: +0.049 ns (base) and
+  +0.113 ns (shrink) at the slow corner, on the drain's issue logic. The
+  ECO's repair stopped short of its 0.05 ns margin there.
+- At LANES = 16 the grade is simulated at RTL only, at 6.25 ns (``make
+  bench-lanes16-2.0-160``), and not laid out.
+
 Release 2.0
 -----------
 

@@ -701,6 +701,60 @@ in Fleurance-DCA integration notes, count from the mean clock arrival at the
 block's registers. Port registers are therefore clocked from the same level of
 the tree as the bulk of the flops.
 
+At 160 MHz
+~~~~~~~~~~
+
+The 160 MHz grade (release 2.0-160) times the same paths against 6.25 ns
+less 0.21 ns, which leaves 6.04 ns, with the same derates and port budgets
+in ns. The table repeats the first-order budgets of this section at the
+shorter period. They count logic and wire at their estimates, so a path
+that repair left slow, or that carries hold cells, can fall far below them:
+Fleurance-DCA 160 MHz speed grade timing plan gives each path class as
+measured before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Needs, slow corner
+     - 140 MHz
+     - 160 MHz
+   * - SRAM read, without the macro's lead (clock to ``A_DOUT`` 5.29 ns,
+       5% derate, setup 0.49 ns)
+     - 6.04 ns
+     - +0.89 ns
+     - 0.00 ns
+   * - Accumulate loop
+     - about 3 ns
+     - +3.9 ns
+     - +3.0 ns
+   * - Crossbar, 1.9 mm
+     - about 2.6 ns
+     - +4.3 ns
+     - +3.4 ns
+   * - Port input, 3.6 ns budget (chip bus)
+     - 3.6 ns outside the block
+     - 3.33 ns inside
+     - 2.44 ns inside
+   * - Port input, 2.9 ns budget (descriptors)
+     - 2.9 ns outside the block
+     - 4.03 ns inside
+     - 3.14 ns inside
+
+The SRAM read path closes only with the macro's clock ahead of its
+read-data registers, so the grade's clock tree stage checks that lead over
+the read-data registers themselves. Where the branch walk above leaves it
+under 0.3 ns, the macro's driver is fed from the clock net of the bank's
+read gate, or from the first level above it with a free load, since the
+read-data registers sit behind that gate. The leads as built are 0.31 to
+0.91 ns (base) and 0.35 to 0.74 ns (shrink), at the slow corner on the tree
+stage's estimated wires. The same lead is taken from the setup of the
+macro's inputs, which keep several ns, and adds to their hold margin.
+
+A path between the clocks is timed over one clk_core period, 6.25 ns. The
+asynchronous reset inputs are bounded to half of it (3.125 ns), and the
+``A_BIST_EN`` broadcast to a period less the setup uncertainty (6.04 ns).
+
 Clocks and resets
 -----------------
 

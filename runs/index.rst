@@ -273,3 +273,14 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 984,430, 999,858
+   * - `r23 <r23_grade160.rst>`_
+     - 5b90788
+     - both, release 2.0-160
+     - closing of the 160 MHz grade: SIGNOFF PASS on both revisions, own
+       checks, memory test power
+     - +0.049, +0.113
+     - 0
+     - +0.055, +0.058
+     - 0
+     - 0
+     - 995,033, 996,621

@@ -6,8 +6,9 @@ slot it takes one 72-bit descriptor per channel from the MAC scheduler,
 encodes and spreads each channel, adds the channels of the cell into 2,560
 chips in 32 lanes and sends them to the TX combiner, four chips per beat on a
 256-bit bus. It is a flat block on IHP SG13G2 with ten 256x64 SRAMs, running
-at 140 MHz, and it is delivered in a base outline and in a shrink outline
-that gives up a strip on the north edge.
+at 140 MHz or, in its 160 MHz grade, at 160 MHz, and it is delivered in a
+base outline and in a shrink outline that gives up a strip on the north
+edge.
 
 ![Base revision, routed](doc/layout_base.png)
 
@@ -49,6 +50,13 @@ record check, whose file then lacked the memory test's length. Run r21 ran
 the kit's full rule deck on the same release 2.0 GDS and found no marker.
 Run r22 repeated the release run on commit 94b6bff, whose bench plants six
 more kinds of memory fault, with the same result and the same layouts.
+
+Release 2.0-160 is release 2.0's 160 MHz grade: the same RTL, function and
+registers, with `clk_core` at 6.25 ns and `cfg_clk` at 12.5 ns, placed
+and routed again in release 1.0's outlines, pins and grid. Run r23 closed
+it on the layouts of commit 5b90788: SIGNOFF PASS for fleurance-base-160 and
+fleurance-shrink-160 (32 passed each), the own checks of both layouts (9 of
+9 each), the pin comparison and the memory test power runs passed.
 
 The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
 are patches in `eco/`, release 2.0's in `release2/`. The release notes (doc/release_notes.rst) list what
@@ -131,13 +139,39 @@ pin edges face the band and the two channels.
 
 ![Release 2.0, shrink revision, broadcast nets](doc/broadcast_shrink.png)
 
+Release 2.0-160, the 160 MHz grade, keeps release 2.0's RTL and release
+1.0's outlines and pins. Its figures come from run r23 (layouts of commit
+5b90788), and its timing plan (doc/speed_grade_plan.rst) gives each path
+class before and after:
+
+| Target | Limit | Base 2.0-160 | Shrink 2.0-160 |
+|---|---|---|---|
+| Die area | as release 1.0 | 2,990,167 um2 | 2,817,183 um2 |
+| Utilization of the scan netlist | 44% base, 48% at most shrink | 43.57% | 47.70% |
+| Setup slack, clk_core at 6.25 ns, cfg_clk at 12.5 ns | 0 ns or more | +0.049 ns | +0.113 ns |
+| Hold slack | 0 ns or more | +0.055 ns | +0.058 ns |
+| Clock insertion delay, slow corner, A_BIST_CLK pins counted | 3.0 ns at most | 1.91 ns | 1.79 ns |
+| Static IR drop at the workload | 18 mV per rail (3% locked) | 1.91 mV (0.16%) | 1.77 mV (0.15%) |
+| Static IR drop during the memory test, one pass | 18 mV per rail | 1.34 mV | 1.21 mV |
+| Power at the workload, typical corner | | 152.2 mW | 152.0 mW |
+| Power during the memory test, one pass | | 44.5 mW | 45.0 mW |
+| DRC (release set) and LVS | no marker | 0, LVS pass | 0, LVS pass |
+| DRC with the kit's extra rules | no marker | not yet run | not yet run |
+| Workload, 48 cells of 8 channels | 31,088 cycles | 30,746 cycles | same netlist |
+| First-beat latency | 12 + n cycles | 11 + n | same netlist |
+| Memory test length | | 51,244 cycles (0.320 ms) | same netlist |
+
+![Release 2.0-160, base revision, routed](doc/layout_2.0-160_base.png)
+
 ## Hand-off views
 
 Each revision's LEF abstract, Liberty views and pin list are committed under
-`handoff/REVISION` for release 1.0 and `handoff/1.1/REVISION` for release
-1.1, and the sign-off's rebuilt check holds them equal to the ones that the
-layout builds. Release 1.1's views are built under `build/v1.1/REVISION` by
-the same targets with `RELEASE=1.1`. The other views are built only. Fleurance-DCA
+`handoff/REVISION` for release 1.0, `handoff/1.1/REVISION`,
+`handoff/2.0/REVISION` and `handoff/2.0-160/REVISION` for the later ones,
+and the sign-off's rebuilt check holds them equal to the ones that the
+layout builds. The table's paths are release 1.0's; a later release's
+views are built under `build/vRELEASE/REVISION` by the same targets with
+`RELEASE=...` (the 160 MHz grade is the default). The other views are built only. Fleurance-DCA
 integration notes (doc/integration.rst) describe how to use them.
 
 | View | Committed | Built | Make target |
@@ -163,6 +197,11 @@ integration notes (doc/integration.rst) describe how to use them.
 - The IR analysis assumes the chip's TopMetal2 grid given in the integration
   notes (straps every 150 um on each rail).
 - LANES = 16 is simulated at RTL only (see below), not laid out or signed off.
+- The 160 MHz grade closes with small setup margins (+0.049 ns base,
+  +0.113 ns shrink), and macro 9 of both revisions leads its read-data
+  registers by less than the clock tree stage's 0.5 ns aim (see the release
+  notes). The grade's period is typed in its design description and reset
+  bench, and no check compares them with the constraints.
 - The sign-off's levels check has nothing to judge (the block is flat). In
   release 1.0 its frozen and fault checks are N/A too; release 1.1 has a
   frozen table and plants the release 1.0 RTL as a fault, and release 2.0
@@ -176,24 +215,28 @@ integration notes (doc/integration.rst) describe how to use them.
 
 ## Using the repository
 
-Every target builds release 2.0 unless `RELEASE=1.0` or `RELEASE=1.1` is
-given. The sources of each release are kept in this checkout:
+Every target builds release 2.0-160, the 160 MHz grade, unless
+`RELEASE=1.0`, `RELEASE=1.1` or `RELEASE=2.0` is given. The sources of each
+release are kept in this checkout:
 
 | Release | Sources | Built under |
 |---|---|---|
 | 1.0 | `rtl/`, `model/`, `tb/`, `constraints/`, `flow/`, `checks/` as they are | `build/` |
 | 1.1 | Release 1.0's, with the patches of `eco/` applied to a copy | `build/v1.1/` |
 | 2.0 | Release 1.1's, with the patches and new files of `release2/` applied to a copy | `build/v2.0/` |
+| 2.0-160 | Release 2.0's, with the constraint and flow patches of `grade160/` applied to a copy | `build/v2.0-160/` |
 
-The sources of releases 1.0 and 1.1 are not changed by later commits, so each
-release rebuilds byte for byte from this checkout, and `make releases-rebuilt`
-compares their routed DEFs and GDS with the checksums of their release run in
-`release2/releases.sha256`.
+The sources of releases 1.0, 1.1 and 2.0 are not changed by later commits,
+so each release rebuilds byte for byte from this checkout, and `make
+releases-rebuilt` compares their routed DEFs and GDS with the checksums of
+their release runs in `grade160/releases.sha256` (`release2/releases.sha256`
+for release 2.0's own run).
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on the RTL
-of releases 1.0, 1.1 and 2.0, the testbenches of releases 1.0 and 2.0 at 16
-lanes, and for release 2.0 synthesis, the layout of the base revision
+of releases 1.0, 1.1, 2.0 and 2.0-160 (the last at 6.25 ns), the testbenches
+of releases 1.0, 2.0 and 2.0-160 at 16 lanes, and for the 160 MHz grade
+synthesis, the layout of the base revision
 through placement, equivalence of the placed netlist with the RTL, the
 early sign-off of the placed layout, the floorplan and scan check, the
 four-state reset check and the scan shift simulation. It also checks the
@@ -201,13 +244,14 @@ slot-buffer macro's map, read from the kit's netlist and layout, against
 the memory test's checkerboard. It ends with a line `N passed, N failed`
 and takes a few minutes.
 
-`make signoff` builds both revisions of release 2.0 from a clean checkout to
-GDS and the hand-off views, runs the sign-off command on each, runs the
-project's own checks of the routed layouts and compares the pins of the two
-revisions. It then runs the power and IR checks with the memory test as the
-workload on both revisions, and rebuilds the routed DEFs and GDS of releases
-1.0 and 1.1 and compares their checksums. `make signoff RELEASE=1.0` and
-`make signoff RELEASE=1.1` build and judge an earlier release; release 1.1's
+`make signoff` builds both revisions of the 160 MHz grade from a clean
+checkout to GDS and the hand-off views, runs the sign-off command on each,
+runs the project's own checks of the routed layouts and compares the pins of
+the two revisions. It then runs the power and IR checks with the memory test
+as the workload on both revisions, and rebuilds the routed DEFs and GDS of
+releases 1.0, 1.1 and 2.0 and compares their checksums. `make signoff
+RELEASE=2.0`, `RELEASE=1.1` and `RELEASE=1.0` build and judge an earlier
+release; release 1.1's
 ECO stages (`eco/rewire.tcl` and `eco/reroute.tcl`) start from the routed
 release 1.0 databases.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
@@ -219,21 +263,22 @@ start-up without it (runs r14 and r15).
 
 | Target | What it builds or checks |
 |---|---|
-| `make synth` | Netlist at `build/v2.0/synth/fleurance.v` |
-| `make layout REVISION=base` | Stages through placement in `build/v2.0/base/`, and the scan netlist |
-| `make views REVISION=base` | Routed layout, GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin list in `build/v2.0/base/views/` |
-| `make handoff REVISION=base` | LEF, Liberty per corner and pin list with their titles in `build/v2.0/base/handoff/` |
-| `make path-report REVISION=base` | Worst paths and the worst endpoint of each class, both modes at every corner, in `build/v2.0/base/reports/` |
-| `make broadcast-picture REVISION=base` | Picture of the memory test's broadcast nets in `doc/broadcast_base.png` |
+| `make synth` | Netlist at `build/v2.0-160/synth/fleurance.v` |
+| `make layout REVISION=base` | Stages through placement in `build/v2.0-160/base/`, and the scan netlist |
+| `make views REVISION=base` | Routed layout, GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin list in `build/v2.0-160/base/views/` |
+| `make handoff REVISION=base` | LEF, Liberty per corner and pin list with their titles in `build/v2.0-160/base/handoff/` |
+| `make path-report REVISION=base` | Worst paths and the worst endpoint of each class, both modes at every corner, in `build/v2.0-160/base/reports/` |
+| `make RELEASE=2.0 broadcast-picture REVISION=base` | Picture of release 2.0's memory test broadcast nets in `doc/broadcast_base.png` |
 | `make mbist-power REVISION=base` | Power and IR with the memory test as the workload |
-| `make signoff` | Both revisions of release 2.0, sign-off and own checks, and the checksums of releases 1.0 and 1.1 |
-| `make signoff RELEASE=1.0`, `make signoff RELEASE=1.1` | Both revisions of an earlier release, sign-off and own checks |
+| `make signoff` | Both revisions of the 160 MHz grade, sign-off and own checks, and the checksums of releases 1.0, 1.1 and 2.0 |
+| `make signoff RELEASE=2.0`, `RELEASE=1.1`, `RELEASE=1.0` | Both revisions of an earlier release, sign-off and own checks |
 | `make RELEASE=1.0 views REVISION=base` | Release 1.0's layout and views in `build/base/` |
 | `make RELEASE=1.1 views REVISION=base` | The release 1.1 ECO and its views in `build/v1.1/base/` |
 | `make RELEASE=1.1 eco-paths REVISION=base` | Worst paths through the rewired spare gates |
-| `make signoff-function-1.0`, `-1.1`, `-2.0` | Function checks of each release's RTL |
+| `make signoff-function-1.0`, `-1.1`, `-2.0`, `-2.0-160` | Function checks of each release's RTL, the last at 6.25 ns |
 | `make bench-lanes16` | The release 1.0 testbench with the top at 16 lanes |
 | `make bench-lanes16-2.0` | The release 2.0 testbench with the top at 16 lanes, the memory test included |
+| `make bench-lanes16-2.0-160` | The same at the 160 MHz grade's 6.25 ns |
 | `make sram-map` | The slot-buffer macro's cell map from the kit's netlist and layout, and the checkerboard on it |
 
 The project needs the machine's `signoff` command, which is its sign-off:
@@ -274,6 +319,9 @@ it gave the same latency (11 + n) and workload (61,462 cycles) as release 1.0,
 ID 0x0002_0010, and a memory test length of 51,244 cycles, as at 32 lanes;
 all six runs passed. With the compare that never flags planted in a copy of
 the RTL, the memory test run failed with 20 bench errors. CI runs the target.
+The script passes each design description's first clock to the bench, so
+`make bench-lanes16-2.0-160` runs the same six runs at 6.25 ns; in run r23
+all six passed with the same latency and workload.
 
 ## Contents
 
@@ -285,6 +333,7 @@ the RTL, the memory test run failed with 20 bench errors. CI runs the target.
 | `flow/` | Layout stages, from floorplan to finished views |
 | `eco/` | Release 1.1: RTL, model and bench patches, ECO stages and their make include |
 | `release2/` | Release 2.0: RTL, model, bench, flow and constraint patches, the memory test controller and the bench's macro model, its make include, the broadcast picture and the earlier releases' checksums |
+| `grade160/` | Release 2.0-160: constraint and flow patches, design description, make include and the checksums of releases 1.0, 1.1 and 2.0 |
 | `checks/` | Own checks: floorplan and scan targets, clocks, utilization, pins, TopMetal2, scan shift, reset |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, integration notes, design review |
