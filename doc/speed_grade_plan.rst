@@ -87,6 +87,11 @@ in the grade's copies, and each bench prints the period it ran at.
      - 7.1428 ns
      - 6.25 ns
      - ``checks/reset_xcheck_tb.sv`` of the grade
+   * - Scan shift bench
+     - The tester's 20 ns shift clock, not a clk_core figure
+     - 20 ns
+     - 20 ns
+     - ``checks/scan_shift_tb.sv``, unchanged
    * - Placement goal (reported, not enforced)
      - A twentieth of the period
      - -0.36 ns

@@ -500,9 +500,17 @@ integration notes. The block's share is 18 mV per rail.
 Function
 ~~~~~~~~
 
-The sign-off's bench ran each of its twelve runs at ``clk_core period
-6.2500 ns``, on RTL, and its gate simulation on both final netlists (24 of
-24 items each). The workload took 30,746 cycles (1.0008 of nominal), the
+The sign-off's bench ran each of its twelve runs at the grade's clock, on
+RTL, and so did its gate simulation on the synthesized and final netlists
+(24 of 24 items each). Every bench log of both revisions opens with its
+period, for example::
+
+    run: test workload, seed 1, clk_core period 6.2500 ns
+    run: test mbist, seed 1, clk_core period 6.2500 ns
+    run: test latency, seed 1, clk_core period 6.2500 ns
+
+and the reset four-state check of the final netlists with
+``xcheck: clk_core period 6.2500 ns``. The workload took 30,746 cycles (1.0008 of nominal), the
 first beat came within 11 + n (``latency: 18 cells checked, worst margin -1
 cycles against 12 + n``), and the memory test took 51,244 cycles. Coverage
 (3 of 3), mutants (2 of 2) and the planted compare fault (1 of 1) passed on
@@ -516,8 +524,16 @@ Pictures
 ``make picture`` drew the final layouts: ``doc/layout_2.0-160_base.png``
 and ``doc/layout_2.0-160_shrink.png``.
 
+Full rule deck
+~~~~~~~~~~~~~~
+
+``make signoff-full-deck REVISION=base`` (and ``shrink``) ran the kit's full
+rule deck, the extra rules included, on the final GDS (base GDS
+``c7b787bc...``, shrink ``956bf9b3...``, dates blanked) and found no marker
+(base 1,414 s, shrink 1,371 s). As in release 2.0, the macros are black
+boxes to it and density is not checked.
+
 Not run here
 ~~~~~~~~~~~~
 
-The kit's full rule deck was not run on the grade's GDS; the release set
-was. Releases 1.0, 1.1 and 2.0 were not rebuilt in this run.
+Releases 1.0, 1.1 and 2.0 were not rebuilt in this run.

@@ -156,7 +156,7 @@ class before and after:
 | Power at the workload, typical corner | | 152.2 mW | 152.0 mW |
 | Power during the memory test, one pass | | 44.5 mW | 45.0 mW |
 | DRC (release set) and LVS | no marker | 0, LVS pass | 0, LVS pass |
-| DRC with the kit's extra rules | no marker | not yet run | not yet run |
+| DRC with the kit's extra rules | no marker | 0 (run r23) | 0 (run r23) |
 | Workload, 48 cells of 8 channels | 31,088 cycles | 30,746 cycles | same netlist |
 | First-beat latency | 12 + n cycles | 11 + n | same netlist |
 | Memory test length | | 51,244 cycles (0.320 ms) | same netlist |
