@@ -233,7 +233,8 @@ SRAM read
    took a tap. Macro 9 of both revisions found no level within the edge aim
    and kept the walk's lead (0.24 and 0.10 ns on the tree stage's
    estimate); their read paths still have +0.44 ns (base) and +0.29 ns
-   (shrink) in the final layouts, where they are the class's worst. The lead is taken from the setup of the macro's inputs, which in
+   (shrink) in the final layouts, where they are the class's worst. The
+   lead is taken from the setup of the macro's inputs, which in
    the final layouts keep 2.88 ns or more on their functional pins and
    0.75 ns or more on their test pins (``A_BIST_MEN``, base) at the slow
    corner (run r23), and it adds to their hold margin.

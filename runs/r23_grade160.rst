@@ -107,6 +107,10 @@ clock tree stage's log of the base revision::
     slot[9].memory_bank.memory.macro: read gate tap: no level gains within the edge aim
     warning: slot[9].memory_bank.memory.macro leads its read-data registers by 0.243 ns, under the aim of 0.5 ns
 
+Macro 5 of the base revision took the level above its gate's full leaf,
+whose net already had an estimated edge of about 0.2 ns at the tree stage,
+over the 0.12 ns aim; the tap kept it within 0.01 ns of that. The
+sign-off's clock slew check passed (at most 78 ps at the typical corner).
 Six macros of the base revision and nine of the shrink took a tap. Macro 9
 of both revisions found no level within the edge aim and kept the branch
 walk's lead (0.243 and 0.104 ns on the estimate). Macro 3 of the base and
@@ -510,12 +514,15 @@ period, for example::
     run: test latency, seed 1, clk_core period 6.2500 ns
 
 and the reset four-state check of the final netlists with
-``xcheck: clk_core period 6.2500 ns``. The workload took 30,746 cycles (1.0008 of nominal), the
-first beat came within 11 + n (``latency: 18 cells checked, worst margin -1
-cycles against 12 + n``), and the memory test took 51,244 cycles. Coverage
-(3 of 3), mutants (2 of 2) and the planted compare fault (1 of 1) passed on
-both revisions. ``make bench-lanes16-2.0-160`` ran the bench at 16 lanes at 6.25 ns: 6 of 6
-runs passed, with a first beat of 11 + n and a workload of 61,462 cycles
+``xcheck: clk_core period 6.2500 ns``.
+
+The workload took 30,746 cycles (1.0008 of nominal), the first beat came
+within 11 + n (``latency: 18 cells checked, worst margin -1 cycles against
+12 + n``), and the memory test took 51,244 cycles. Coverage (3 of 3),
+mutants (2 of 2) and the planted compare fault (1 of 1) passed on both
+revisions. ``make bench-lanes16-2.0-160`` ran the bench at 16 lanes at
+6.25 ns: 6 of 6 runs passed, with a first beat of 11 + n and a workload of
+61,462 cycles
 (1.0004 of 61,440).
 
 Pictures
