@@ -815,8 +815,8 @@ Rows G1 to G5 are faults found in the job of the 160 MHz grade as first
 drafted, before the work started. Rows W1 to W13 come from a review of the
 grade's first timing plan (Fleurance-DCA 160 MHz speed grade timing plan)
 against the block owner's requirements, the job, the locked limits and the
-reports of the first layouts; the review ran no tool. Runs r23 and r24 are
-the grade's closing and release runs.
+reports of the first layouts; the review ran no tool. Runs r23, r24 and r25
+are the grade's closing and release runs.
 
 .. list-table::
    :header-rows: 1
@@ -837,7 +837,7 @@ the grade's closing and release runs.
      - Taken. The grade's functional constraints compute every bound from
        ``core_period`` (6.04, 3.125 and 6.25 ns), with the reason beside it,
        and the plan lists them.
-     - Sign-off timing and exceptions of the grade (r23, r24); the plan's
+     - Sign-off timing and exceptions of the grade (r23, r24, r25); the plan's
        table of bounds
    * - G2
      - Sign-off runs the bench at the design description's first clock, and
@@ -848,7 +848,7 @@ the grade's closing and release runs.
      - Taken. ``grade160/design.json`` gives 6.25 and 12.5 ns, the grid
        estimate reads the period from the constraints, and the reset
        four-state and 16-lane benches run at 6.25 ns.
-     - Bench logs' ``clk_core period 6.2500 ns`` lines (r23, r24); power at
+     - Bench logs' ``clk_core period 6.2500 ns`` lines (r23, r24, r25); power at
        160 MHz in r23
    * - G3
      - Nothing checks that the grade keeps release 2.0's cycle timing at the
@@ -866,7 +866,7 @@ the grade's closing and release runs.
      - medium
      - Taken. A rebuild of release 2.0's release commit gave full sums with
        r22's prefixes, and ``grade160/releases.sha256`` holds all twelve.
-     - ``make releases-rebuilt`` in the grade's release run r24
+     - ``make releases-rebuilt`` in the grade's release runs r24 and r25
    * - G5
      - The workload's IR drop was held only to the chip's 3% (36 mV), while
        the block's share in the integration notes and the grid sizing is
@@ -876,7 +876,7 @@ the grade's closing and release runs.
        18 mV per rail beside the locked 3% (the first plan had the goal in
        the memory test run only, W1).
      - ``goals`` of the grade's sign-off and of ``make mbist-power`` (r23,
-       r24)
+       r24, r25)
    * - W1
      - The workload run of the grade still had no 18 mV goal; only the
        memory test run held it.
@@ -894,7 +894,7 @@ the grade's closing and release runs.
        branch walk does, a tap that gains nothing is undone, and at most
        three levels are tried. Each macro's tap is logged.
      - Clock tree stage log, sign-off clocks and electrical, own clock check
-       (r23, r24)
+       (r23, r24, r25)
    * - W3
      - The lead was judged once, on the tree stage's estimates, the trigger
        (0.3 ns) left the class's worst macro alone, and nothing warned when a

@@ -10,7 +10,13 @@ keeps release 2.0's RTL, function, registers and ID (0x0002_0020), and
 both revisions are placed and routed again in release 1.0's outlines, pins
 and grid. Run r23 closed both revisions on the layouts of commit 5b90788:
 every check of the sign-off command passed (SIGNOFF PASS, 32 passed each),
-with the own checks, the pin comparison and the memory test power runs.
+with the own checks, the pin comparison and the memory test power runs, and
+the kit's full rule deck found no marker. Release run r25, ``make signoff``
+with the release bars on a fresh clone of commit a1dfa1c, signed off both
+revisions (SIGNOFF PASS, 33 passed each), passed the own checks, the pin
+comparison and the memory test power runs, and rebuilt releases 1.0, 1.1
+and 2.0 byte for byte, with layouts equal to run r23's. Run r24 had done
+the same on commit b2f0b5c.
 
 What changed
 ~~~~~~~~~~~~

@@ -252,16 +252,16 @@ Crossbar
 Ports
    ``chip_ready`` reaches the drain's ``in_flight`` and ``skid_count``
    registers through the ready logic after the 3.6 ns input budget, which
-   leaves 2.44 ns of the cycle inside the block. In release 2.0's shrink the
-   path lost its room to a long wire from the port buffer. Fix: the
-   timing-driven placement and repair at the grade's clock. The same input
-   has a minimum input delay of 0 ns, so hold repair puts delay cells on it,
-   and where they land on the shared part of the path they cost setup: the
-   second layout of the base revision (run r23, L2) closed this path at
-   +0.034 ns with 0.59 ns
-   of hold cells on it. The ECO's setup margin of 0.05 ns covers such a
-   path, and the final layouts have +0.334 ns (base) on it. The budget is
-   the specification's and is unchanged.
+   leaves 2.44 ns of the cycle inside the block. Release 2.0's shrink
+   missed it by 0.408 ns at 6.25 ns; the path's stages were not read. Fix:
+   the timing-driven placement and repair at the grade's clock. The same
+   input has a minimum input delay of 0 ns, so hold repair puts delay cells
+   on it, and where they land on the shared part of the path they cost
+   setup: the second layout of the base revision (run r23, L2) closed this
+   path at +0.034 ns with 0.59 ns of hold cells on it. The ECO's setup
+   margin of 0.05 ns covers such a path, and the final layouts have
+   +0.334 ns (base) and +0.207 ns (shrink) on it. The budget is the
+   specification's and is unchanged.
 
 Accumulator and control
    In release 2.0 at 6.25 ns the accumulator's worst paths start at the
@@ -273,13 +273,13 @@ Accumulator and control
    ``fanout_load`` broadcast into the writer in the shrink (-0.144 ns).
    These paths met 7.14 ns, so release 2.0's repair left them as they were.
    With the grade's constraints the same paths have +0.24 ns or more at
-   placement, and the recovery path +0.51 ns at sign-off (base). Fix:
-   repair at the grade's clock.
+   placement, and the recovery path +0.66 ns at sign-off (base, run r23).
+   Fix: repair at the grade's clock.
 
 No class needed a pipeline register, a tighter synthesis target than the
-clock, or a logic change. None of the fixes changes the RTL, so the
-equivalence of the grade's netlists with release 2.0's RTL is proved as in
-release 2.0, and the first beat stays at 11 + n.
+clock, or a logic change. None of the fixes changes the RTL: the sign-off's
+equivalence checks prove the grade's netlists equal to release 2.0's RTL
+(run r23), and the first beat stays at 11 + n.
 
 Area
 ----
@@ -322,10 +322,11 @@ command. Their worst slack, in ns:
 The worst setup paths are the drain's issue logic into its read counters
 (base, control class) and the drain's read address into a bank (shrink,
 crossbar class). Both classes had more than 0.3 ns after the clock tree and
-lost it in routing, where the ECO's repair stopped short of its 0.05 ns
-margin. Hold at the fast corner is set by the AXI4-Lite inputs, whose
-minimum input delay is 0 ns, as in release 2.0. The run record gives every
-class at every corner in both modes, before and after.
+lost it in routing; in the base revision the ECO's repair stopped at
++0.041 ns on its own extraction, short of its 0.05 ns margin. Hold at the
+fast corner is set by the AXI4-Lite inputs, whose minimum input delay is
+0 ns, as in release 2.0. The run record gives every class at every corner
+in both modes, before and after.
 
 What changes at the ports in ns
 -------------------------------

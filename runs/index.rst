@@ -284,3 +284,25 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 995,033, 996,621
+   * - `r24 <r24_release.rst>`_
+     - b2f0b5c
+     - both, releases 1.0, 1.1, 2.0 and 2.0-160
+     - release run of the 160 MHz grade: SIGNOFF PASS on both revisions,
+       own checks, memory test power, 1.0, 1.1 and 2.0 rebuilt byte for byte
+     - +0.049, +0.113
+     - 0
+     - +0.055, +0.058
+     - 0
+     - 0
+     - 995,033, 996,621
+   * - `r25 <r25_release.rst>`_
+     - a1dfa1c
+     - both, releases 1.0, 1.1, 2.0 and 2.0-160
+     - release run of the 160 MHz grade on its final code: as r24, layouts
+       equal to r23's
+     - +0.049, +0.113
+     - 0
+     - +0.055, +0.058
+     - 0
+     - 0
+     - 995,033, 996,621

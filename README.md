@@ -56,10 +56,18 @@ registers, with `clk_core` at 6.25 ns and `cfg_clk` at 12.5 ns, placed
 and routed again in release 1.0's outlines, pins and grid. Run r23 closed
 it on the layouts of commit 5b90788: SIGNOFF PASS for fleurance-base-160 and
 fleurance-shrink-160 (32 passed each), the own checks of both layouts (9 of
-9 each), the pin comparison and the memory test power runs passed.
+9 each), the pin comparison and the memory test power runs passed, and the
+kit's full rule deck found no marker. The grade's release commit is
+a1dfa1c. Run r25, `make signoff` with the release bars on a fresh clone of
+it with nothing open, gave SIGNOFF PASS for both revisions (33 passed each,
+levels not applicable), passed the own checks of both layouts, the pin
+comparison and the memory test power runs, and rebuilt releases 1.0, 1.1
+and 2.0 byte for byte. Its layouts equal run r23's. Run r24 had done the
+same on commit b2f0b5c, before a change to the grade's floorplan check.
 
 The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
-are patches in `eco/`, release 2.0's in `release2/`. The release notes (doc/release_notes.rst) list what
+are patches in `eco/`, release 2.0's in `release2/` and the 160 MHz grade's
+in `grade160/`. The release notes (doc/release_notes.rst) list what
 each release contains, its known limitations and what was not run. `runs/`
 keeps the record of every run that decided something.
 
