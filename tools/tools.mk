@@ -23,6 +23,7 @@ SIM_VERILATE = $(NICE) poppy verilate
 
 # Equivalence
 EQUIV = $(NICE) tools/equiv.sh
+EQUIV_UNIT = $(NICE) tools/equiv_unit.sh
 
 # Lint
 LINT = verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
