@@ -40,10 +40,11 @@ LAYOUT_KIND := full
 # a new layout of sources that release2/ changes (see release2/release.mk).
 # Release 2.0-160 is release 2.0's 160 MHz speed grade, a new layout of
 # release 2.0's sources with the changes of grade160/ (see
-# grade160/release.mk). Each is built under build/vRELEASE. The newest
-# release is the default.
-RELEASES := 1.0 1.1 2.0 2.0-160
-RELEASE ?= 2.0-160
+# grade160/release.mk). Release 2.1-160 recovers the grade's power with
+# clock gating and a leaner clock tree and repair (see release21/release.mk).
+# Each is built under build/vRELEASE. The newest release is the default.
+RELEASES := 1.0 1.1 2.0 2.0-160 2.1-160
+RELEASE ?= 2.1-160
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error RELEASE must be one of $(RELEASES), not '$(RELEASE)')
 endif
@@ -61,6 +62,9 @@ include release2/release.mk
 endif
 ifeq ($(RELEASE),2.0-160)
 include grade160/release.mk
+endif
+ifeq ($(RELEASE),2.1-160)
+include release21/release.mk
 endif
 
 .DELETE_ON_ERROR:
@@ -351,7 +355,9 @@ endif
 
 # Continuous integration
 # Every check runs even after one has failed, and the last line counts them.
-CI_CHECKS := signoff-function-1.0 signoff-function-1.1 signoff-function-2.0 signoff-function-2.0-160 bench-lanes16 bench-lanes16-2.0 bench-lanes16-2.0-160 synth layout equiv early floorplan-check xcheck scan-shift sram-map
+CI_CHECKS := signoff-function-1.0 signoff-function-1.1 signoff-function-2.0 signoff-function-2.0-160 signoff-function-2.1-160 \
+    bench-lanes16 bench-lanes16-2.0 bench-lanes16-2.0-160 bench-lanes16-2.1-160 units gate-duty equiv-units \
+    synth layout equiv early floorplan-check xcheck scan-shift sram-map
 
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \
@@ -369,3 +375,5 @@ ci:
 
 include checks/checks.mk
 include checks/lanes16.mk
+include checks/units.mk
+include checks/gate_duty.mk

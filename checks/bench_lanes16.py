@@ -6,11 +6,11 @@ import json
 import os
 import re
 import shlex
-import signal
-import subprocess
 import sys
 import time
 from pathlib import Path
+
+from logged_run import run_logged
 
 CHECKS_DIR = Path(__file__).resolve().parent
 REPO_DIR = CHECKS_DIR.parent
@@ -82,39 +82,8 @@ def simulate(arguments, name, plusargs, sources, data, libraries, period):
     log_path = work / "simulation.log"
     say(f"{name}: simulating {' '.join(plusargs)}, log in {log_path}")
 
-    lines = []
-    status = None
-    timed_out = False
-    with open(log_path, "w") as log:
-        try:
-            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                       start_new_session=True)
-        except OSError as error:
-            return None, [], f"cannot start the simulator: {error}", log_path
-
-        # Stop the run's own process group when it overruns its time
-        def overrun(signum, frame):
-            raise TimeoutError
-
-        signal.signal(signal.SIGALRM, overrun)
-        signal.alarm(arguments.timeout)
-        try:
-            for line in process.stdout:
-                log.write(line)
-                line = line.rstrip("\n")
-                lines.append(line)
-                if SHOWN.search(line):
-                    print(f"  {line}", flush=True)
-            status = process.wait()
-        except TimeoutError:
-            timed_out = True
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-        finally:
-            signal.alarm(0)
-    if timed_out:
-        return None, lines, f"no end after {arguments.timeout} s", log_path
-    return status, lines, None, log_path
+    status, lines, problem = run_logged(command, log_path, arguments.timeout, SHOWN)
+    return status, lines, problem, log_path
 
 
 # Judge one run from its log

@@ -12,8 +12,9 @@ LANES16_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 LANES16_DESIGN_2.0 := release2/design.json
 LANES16_DESIGN_2.0-160 := grade160/design.json
+LANES16_DESIGN_2.1-160 := release21/design.json
 
-.PHONY: bench-lanes16 bench-lanes16-2.0 bench-lanes16-2.0-160
+.PHONY: bench-lanes16 bench-lanes16-2.0 bench-lanes16-2.0-160 bench-lanes16-2.1-160
 
 # Run the bench with the top at 16 lanes
 # The configuration sets the instance's LANES, so the bench and the RTL are
@@ -22,9 +23,9 @@ bench-lanes16:
 	SIM_RUN='$(SIM_RUN)' python3 checks/bench_lanes16.py --work $(LANES16_DIR) --config $(LANES16_CONFIG) \
 	    $(addprefix --library ,$(KIT_MODELS))
 
-# The same for release 2.0 and its grade, with the memory test and its
+# The same for release 2.0, its grade and release 2.1-160, with the memory test and its
 # planted faults, at the clock of the release's design description
-bench-lanes16-2.0 bench-lanes16-2.0-160: bench-lanes16-%:
+bench-lanes16-2.0 bench-lanes16-2.0-160 bench-lanes16-2.1-160: bench-lanes16-%:
 	$(MAKE) --no-print-directory RELEASE=$* release-sources
 	SIM_RUN='$(SIM_RUN)' python3 checks/bench_lanes16.py --work $(LANES16_DIR)-$* --config $(LANES16_CONFIG) \
 	    --design $(LANES16_DESIGN_$*) --run 'registers=+test=registers' --run 'mbist=+test=mbist +sram_faults' \
