@@ -125,3 +125,13 @@ equiv-units: $(R21_DIR)/sources.applied
 	@for unit in $(R21_PROVED_UNITS); do \
 	    $(EQUIV_UNIT) $$unit $(G160_DIR)/rtl $(R21_DIR)/rtl $$(cd $(R21_DIR)/equiv-units && pwd -P) || exit 1; \
 	done
+
+# Setup and hold slack at every clock gate's enable, for the run record
+# The sign-off times each enable as a clock gating check; this report lists
+# them by gate.
+gate-slack: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/views/fleurance_slow.lib
+	@mkdir -p $(LAYOUT_DIR)/reports
+	REVISION=$(REVISION) CORNER=slow MODE=func $(PNR) $(FLOW_DIR)/gate_slack.tcl > $(LAYOUT_DIR)/reports/gate_slack.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/reports/gate_slack.log >&2; exit 1; }
+	@sed -n '/^gate_slack: /,$$p' $(LAYOUT_DIR)/reports/gate_slack.log > $(LAYOUT_DIR)/reports/gate_slack.txt
+	@head -25 $(LAYOUT_DIR)/reports/gate_slack.txt
