@@ -10,7 +10,7 @@ import sys
 import time
 from pathlib import Path
 
-from logged_run import run_logged
+from logged_run import link_folders, run_logged
 
 CHECKS_DIR = Path(__file__).resolve().parent
 REPO_DIR = CHECKS_DIR.parent
@@ -65,12 +65,7 @@ def bench_sources(path):
 def simulate(arguments, name, plusargs, sources, data, libraries, period):
     work = Path(arguments.work) / name
     work.mkdir(parents=True, exist_ok=True)
-    for folder in data:
-        link = work / folder.relative_to(REPO_DIR)
-        link.parent.mkdir(parents=True, exist_ok=True)
-        if link.is_symlink() or link.exists():
-            link.unlink()
-        link.symlink_to(folder)
+    link_folders(work, data, REPO_DIR)
 
     seed = next((word.split("=", 1)[1] for word in plusargs if word.startswith("+seed=")), "1")
     command = shlex.split(arguments.simulator or os.environ.get("SIM_RUN") or str(REPO_DIR / "tools" / "run_sim.sh"))

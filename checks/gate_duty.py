@@ -11,7 +11,7 @@ import sys
 import time
 from pathlib import Path
 
-from logged_run import run_logged
+from logged_run import link_folders, run_logged
 
 CHECKS_DIR = Path(__file__).resolve().parent
 REPO_DIR = CHECKS_DIR.parent
@@ -256,12 +256,7 @@ def stamp_problems(netlist, sources):
 def simulate(arguments, top, sources, data, libraries, plusargs, period):
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
-    for folder in data:
-        link = work / folder.relative_to(REPO_DIR)
-        link.parent.mkdir(parents=True, exist_ok=True)
-        if link.is_symlink() or link.exists():
-            link.unlink()
-        link.symlink_to(folder)
+    link_folders(work, data, REPO_DIR)
 
     command = shlex.split(arguments.simulator or os.environ.get("SIM_RUN") or str(REPO_DIR / "tools" / "run_sim.sh"))
     command += ["--top", top, "--work", str(work.resolve()), "--seed", "1"]

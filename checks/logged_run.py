@@ -1,8 +1,22 @@
 # Simulator run with a log and a time limit
 
 import os
+import shutil
 import signal
 import subprocess
+
+
+def link_folders(work, folders, root):
+    """Link each data folder below `root` into the run's folder `work`, in
+    place of whatever stands there, a folder copied from an earlier run too."""
+    for folder in folders:
+        link = work / folder.relative_to(root)
+        link.parent.mkdir(parents=True, exist_ok=True)
+        if link.is_symlink() or link.is_file():
+            link.unlink()
+        elif link.exists():
+            shutil.rmtree(link)
+        link.symlink_to(folder)
 
 
 def run_logged(command, log_path, timeout, shown, cwd=None):
