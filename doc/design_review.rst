@@ -8,9 +8,10 @@ test or run that covers it. Rows R1 to R10 were found in the plan before the
 design work started, and rows S1 to S4 in the outcomes that the plan gave at
 the ports. Rows T1 to T11 were found while the plan's figures were worked out
 and the block was built. Rows U1 to U14, in their own table below, were found
-in the plan of release 1.1, rows V1 onward in that of release 2.0, and rows
-G1 to G5 and W1 to W13 in the job and the timing plan of the 160 MHz grade.
-Where no fix was needed, the row says why.
+in the plan of release 1.1, rows V1 onward in that of release 2.0, rows
+G1 to G5 and W1 to W13 in the job and the timing plan of the 160 MHz grade,
+and rows P1 to P5, Y1 to Y6 and H1 in the power recovery of release
+2.1-160. Where no fix was needed, the row says why.
 
 A bench run is named by its plusargs, as the sign-off command names it
 (``test=traffic,seed=1``), and the table quotes the bench message that fails
@@ -972,3 +973,120 @@ are the grade's closing and release runs.
      - Taken. The table is marked as first-order estimates and points to the
        plan's measured figures.
      - None needed
+
+Release 2.1-160
+---------------
+
+Rows P1 to P5 are the cases of the power recovery job that were worked
+before the job was filed: idle registers and the gap, gates on a new load
+condition, a gate stuck open, the locked goal and the gates' test enable.
+Rows Y1 to Y6 come from a review of the first power plan (Fleurance-DCA
+160 MHz power recovery plan) against the requirements, the job, the
+sources and the sign-off's power reports and activity; the review ran the
+simulator on one netlist and read everything else. Row H1 was found by the
+sign-off's bench. Run r26 is the release's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Gating the idle registers alone reaches at most about 7 mW against a
+       gap of 9.2 mW, since most drain flip-flops load on nearly every beat.
+     - high
+     - Taken. The plan measures both revisions, and the clock tree and the
+       repair's buffers give 4.48 mW (base) and 3.39 mW (shrink) with the
+       flow changes alone.
+     - Sign-off power of r26
+   * - P2
+     - The bank registers and skid entry 0 load on every clock with no
+       condition, so gates on existing conditions cannot save their power.
+     - high
+     - Taken. The bank's data register and the skid entries load on new
+       conditions, named in the plan, each covered by a unit bench beside
+       release 2.0-160's unit. The request registers are not gated.
+     - ``make units``; ``make equiv-units`` for the other gates
+   * - P3
+     - A gate stuck open passes equivalence, the bench, gate simulation and
+       the mutants, and costs only power.
+     - medium
+     - Taken. ``make gate-duty`` holds each new gate's share of clock edges
+       at the workload and its flip-flop count; the sign-off plants a data
+       gate tied open with that check as its command.
+     - Fault ``data_gate_stuck_open`` of the release's sign-off
+   * - P4
+     - A power goal outside the lock is not compared by the lock check.
+     - medium
+     - Taken. The 143 mW goal is the locked power limits file, and release
+       2.0-160's sums come from a rebuild of its release commit, checked
+       against run r24's prefixes.
+     - ``signoff lock`` in CI; ``make releases-rebuilt``
+   * - P5
+     - A gate opened by ``test_mode`` would pass equivalence, timing and the
+       shift simulation while it changed capture.
+     - low
+     - Taken. Every new gate's test enable is ``scan_en``.
+     - Scan shift simulation and equivalence of the release
+   * - Y1
+     - The data register holds on reads after a bank's last write, so
+       A_DIN differs from release 2.0-160's while A_MEN is high, against
+       the rule for new load conditions.
+     - high
+     - Not taken. A gate that keeps the rule (a writer flag set after a
+       write or block event) was built: the macros draw 1.0 mW more and both
+       revisions go over 143 mW (143.73 and 144.81 mW). The macro ignores
+       A_DIN on reads, and read data are equal in every cycle. The strict
+       form of the bench stays as a listed miss.
+     - ``make unit-bank`` (passes); ``make unit-bank-strict`` (fails, listed)
+   * - Y2
+     - A gate on the memory test's read pipeline took its enable from its own
+       unreset registers, so a four-state gate simulation of the memory test
+       read its result as unknown.
+     - medium
+     - Taken. The gate is removed.
+     - Equivalence of the memory test unit; the sign-off's gate simulation
+   * - Y3
+     - The duty check sampled only the gate's enable port, so a gate held
+       open by its test enable, or a register moved back to the free clock,
+       passed.
+     - medium
+     - Taken. The check counts rising edges at the gate's output and the
+       flip-flops on that output in the synthesized netlist.
+     - ``make gate-duty``, which failed on both bad inputs
+   * - Y4
+     - The plan's savings did not add up to the measured total, and no run
+       showed the tree's and the repair's share on the shrink.
+     - medium
+     - Taken. The flow changes were built alone on release 2.0-160's RTL on
+       both revisions, and the gates then added; the single-change
+       experiments are named as overlapping.
+     - Run r26
+   * - Y5
+     - Several statements were wrong: a flip-flop count, a count of units,
+       the area that the gates add, which cells stay ``buf_16`` and the
+       margin of the recovery at placement.
+     - low
+     - Taken. The plan gives the measured figures, the roots are ``buf_8``
+       and the recovery's margin at each stage is stated.
+     - None needed
+   * - Y6
+     - The enable slack report never fails, and the skid gates' enable,
+       through four cells, is the closest.
+     - low
+     - Taken in part. The sign-off's slack check times every enable, and
+       ``make gate-slack`` lists each gate's slack for the record.
+     - Sign-off slack of r26
+   * - H1
+     - In the sign-off's two-state bench the configuration registers read
+       zero after reset and the memory test failed its macro model's check:
+       with the reset starting low and the gate closed, registers with an
+       asynchronous reset saw no edge that applied it.
+     - high
+     - Taken. Every gate in front of such registers also opens while its
+       unit's reset is applied.
+     - Sign-off bench, 16 of 16 items

@@ -325,6 +325,54 @@ the scan patterns cannot control, so your pattern generator must treat it as
 unknown. Releases 1.0 and 1.1 have no memory test: their BIST ports are tied
 inactive, and the memories are reached only through the function.
 
+Release 2.1-160
+---------------
+
+Release 2.1-160 is the 160 MHz grade with its power recovered: 140.33 mW
+(base) and 140.57 mW (shrink) at the workload at the typical corner, within
+the 143 mW that the SoC's 160 MHz grade gives the block (run r26). Its
+clocks, function, registers, ID (0x0002_0020), ports, pins, outlines and
+port budgets are those of release 2.0-160 (see `160 MHz grade`_), so
+software and the chip's netlist connections stay as they are.
+
+Both revisions are new layouts, so you take all of their views again: GDS,
+netlist, SPEF, LEF and the Liberty views, and you generate the scan
+patterns again, since the chains are stitched again by location. The
+clock latencies changed, as the table gives (the own clock check's mean
+arrival at the registers); balance your trees to these. For ``clk_core`` at
+the slow corner your tree adds about 0.92 ns (base) or 1.13 ns (shrink)
+before the port to reach 3.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 2.1-160
+     - Base
+     - Shrink
+   * - ``clk_core`` latency, slow, typical, fast (mean arrival)
+     - 1.91, 1.17, 0.74 ns
+     - 1.73, 1.05, 0.66 ns
+   * - ``cfg_clk`` latency, slow, typical, fast (mean arrival)
+     - 1.86, 1.15, 0.76 ns
+     - 1.56, 0.96, 0.63 ns
+   * - Power at the workload, typical corner
+     - 140.33 mW
+     - 140.57 mW
+   * - Power with the core idle, no cell in flight
+     - 23.53 mW
+     - 23.28 mW
+   * - Static IR drop at the workload, worst rail
+     - 1.78 mV
+     - 1.86 mV
+   * - Static IR drop and power during the memory test, one pass
+     - 1.09 mV, 35.98 mW
+     - 1.57 mV, 35.77 mW
+
+The committed views are under ``handoff/2.1-160/REVISION``, and ``make
+views`` (the default release) builds the rest under
+``build/v2.1-160/REVISION``. Release 2.0-160 stays released and is built
+with ``RELEASE=2.0-160``.
+
 160 MHz grade
 -------------
 
@@ -376,9 +424,8 @@ to release 2.0's. For ``clk_core`` at the slow corner your tree adds about
      - 152.0 mW
 
 The committed views are under ``handoff/2.0-160/REVISION``, and ``make
-views`` (the default release) builds the rest under
-``build/v2.0-160/REVISION``. Release 2.0 at 140 MHz stays released and is
-built with ``RELEASE=2.0``.
+RELEASE=2.0-160 views`` builds the rest under ``build/v2.0-160/REVISION``.
+Release 2.0 at 140 MHz stays released and is built with ``RELEASE=2.0``.
 
 Release 2.0
 -----------

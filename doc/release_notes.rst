@@ -1,6 +1,103 @@
 Fleurance-DCA release notes
 ===========================
 
+Release 2.1-160, power recovery of the 160 MHz grade
+----------------------------------------------------
+
+Release 2.1-160 is the 160 MHz grade with its power at the workload brought
+under the SoC's budget of 143 mW: 140.33 mW (base) and 140.57 mW (shrink),
+from 152.19 and 152.00 mW in release 2.0-160. It keeps release 2.0-160's
+function cycle for cycle at every port, its registers, ID (0x0002_0020),
+clocks, outlines, pins and limits, and both revisions are placed and routed
+again. RELEASE_RUN_SENTENCE
+
+What changed
+~~~~~~~~~~~~
+
+- Clock gates in the RTL. A bank's write data register loads only while
+  the writer holds words for the bank, and a skid entry of the drain only
+  with a beat that goes to the skid. Eight more gates clock the memory
+  test, the error counters, the configuration registers, the intake's skid
+  word and the sequencer's waiting cell on the conditions under which they
+  already load.
+- The clock tree: cluster drivers from ``buf_2`` and ``buf_4``, levels and
+  roots from ``buf_4`` and ``buf_8``, and a slew aim of 0.15 ns.
+- The repair gives spare setup slack back as power after each setup repair.
+- Nothing at the ports in cycles: first beat 11 + n cycles after a cell's
+  last descriptor, 30,746 cycles for a slot of 48 cells of 8 channels, and
+  51,244 cycles for the memory test.
+- The layouts, and with them every view.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+Fleurance-DCA 160 MHz power recovery plan gives each saving with its cause,
+fix and cost, and its review is in Fleurance-DCA design review (rows P1 to
+P5, Y1 to Y6 and H1). The gates on existing load conditions are proved
+equal to release 2.0-160's units (``make equiv-units``). The two gates on
+new load conditions are covered by unit benches beside release 2.0-160's
+units (``make units``), and every new gate's share of clock edges at the
+workload and its flip-flop count are held by ``make gate-duty``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Shrink
+   * - Power at the workload, typical corner (release 2.0-160 in brackets)
+     - 140.33 mW (152.19 mW)
+     - 140.57 mW (152.00 mW)
+   * - Power with the core idle, no cell in flight
+     - 23.53 mW (31.25 mW)
+     - 23.28 mW (31.68 mW)
+   * - Setup slack, worst mode and corner
+     - +0.112 ns (+0.049 ns)
+     - +0.029 ns (+0.113 ns)
+   * - Hold slack, worst mode and corner
+     - +0.070 ns (+0.055 ns)
+     - +0.058 ns (+0.058 ns)
+   * - clk_core insertion, slow corner (limit 3.0 ns)
+     - 2.076 ns
+     - 1.874 ns
+   * - Scan netlist, utilization (limit 44%, 48% at most)
+     - 43.65%
+     - 47.78%
+   * - Static IR drop at the workload, worst rail (share 18 mV)
+     - 1.78 mV
+     - 1.86 mV
+   * - Power and IR drop during the memory test, one pass
+     - 35.98 mW, 1.09 mV
+     - 35.77 mW, 1.57 mV
+   * - Routed standard-cell area
+     - 973,863 um2
+     - 975,264 um2
+
+Figures are those of run r26.
+
+The committed hand-off views are in ``handoff/2.1-160/REVISION``. The pin
+lists equal release 2.0-160's apart from their title lines; the LEF
+abstracts differ in their antenna figures and the Liberty views in their
+timing tables.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 2.0-160 stand, apart from its setup margin. In addition:
+
+- On a read, a bank's A_DIN may differ from release 2.0-160's, since the
+  data register now holds after the writer's last word for the bank. The
+  macro ignores A_DIN on a read and the read data are equal, but the rule
+  that every macro input equals release 2.0-160's while A_MEN is high does
+  not hold: ``make unit-bank-strict`` fails on it. A data gate that keeps
+  the rule was measured over the budget on both revisions.
+- The shrink's setup margin at sign-off is +0.029 ns at the slow corner,
+  and the skid entries' gate enable, which comes from ``chip_ready``, keeps
+  0.061 ns on the flow's own timing.
+- The memory test's four-state gate simulation was not repeated after the
+  stage gate was removed.
+- The kit's full rule deck was not run on release 2.1-160's GDS.
+
 Release 2.0-160, the 160 MHz grade
 ----------------------------------
 

@@ -1286,6 +1286,13 @@ The routed base revision takes 133.7 mW at the typical corner with the
 workload's activity, 111 mA at 1.20 V (run r10). The macros take 46.8 mW of it
 and the clock network 15.7 mW.
 
+At 160 MHz the budget is 143 mW at the workload. Release 2.0-160 takes
+152.2 mW (base) and 152.0 mW (shrink) there (run r23). Release 2.1-160,
+with clock gates on the registers that hold on most cycles, a lighter clock
+tree and a repair that gives spare slack back, takes 140.3 mW and 140.6 mW,
+of which the macros take 52.5 mW and the clock network 14.3 mW (base, run
+r26). Fleurance-DCA 160 MHz power recovery plan gives the breakdown.
+
 Grid
 ~~~~
 

@@ -306,3 +306,36 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 995,033, 996,621
+   * - `r26 <r26_power.rst>`_
+     - 6b23813
+     - both, release 2.1-160, experiment E10
+     - first sign-off of the gated RTL: bench failed, registers read zero
+       after reset (design review row H1); 141.72, 142.69 mW
+     - +0.041, +0.031
+     - 0
+     - +0.074, +0.076
+     - 0
+     - 0
+     - 983,730, 990,530
+   * - `r26 <r26_power.rst>`_
+     - bbe9a04
+     - both, release 2.1-160, experiment E13
+     - SIGNOFF PASS on both revisions at a clock slew aim of 0.12 ns;
+       141.71, 142.63 mW
+     - +0.055, +0.070
+     - 0
+     - +0.059, +0.069
+     - 0
+     - 0
+     - 984,755, 979,320
+   * - `r26 <r26_power.rst>`_
+     - 071ac5c
+     - both, release 2.1-160
+     - closing of release 2.1-160: SIGNOFF PASS on both revisions, own
+       checks, memory test power; 140.33, 140.57 mW
+     - +0.112, +0.029
+     - 0
+     - +0.070, +0.058
+     - 0
+     - 0
+     - 973,863, 975,264

@@ -65,9 +65,24 @@ comparison and the memory test power runs, and rebuilt releases 1.0, 1.1
 and 2.0 byte for byte. Its layouts equal run r23's. Run r24 had done the
 same on commit b2f0b5c, before a change to the grade's floorplan check.
 
+Release 2.1-160 is the 160 MHz grade with its power at the workload brought
+under the SoC's 143 mW budget by clock gates in the RTL, a lighter clock
+tree and a repair that gives spare slack back: 140.33 mW (base) and
+140.57 mW (shrink), from 152.19 and 152.00 mW. Its function, registers, ID,
+ports, pins and outlines are release 2.0-160's. Run r26 closed it on the
+layouts of commit 071ac5c: SIGNOFF PASS for fleurance-base-2.1-160 and
+fleurance-shrink-2.1-160 (32 passed each), the own checks of both layouts
+(9 of 9 each), the pin comparison and the memory test power runs passed.
+RELEASE_RUN_README One deviation stands: a bank's data register holds on
+reads, so A_DIN there differs from release 2.0-160's while the macro, which
+ignores it, is enabled; `make unit-bank-strict` fails on it, and a data gate
+that keeps A_DIN equal measured over the budget (see the power plan,
+doc/power_plan.rst). The kit's full rule deck was not run on this release.
+
 The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
-are patches in `eco/`, release 2.0's in `release2/` and the 160 MHz grade's
-in `grade160/`. The release notes (doc/release_notes.rst) list what
+are patches in `eco/`, release 2.0's in `release2/`, the 160 MHz grade's
+in `grade160/` and release 2.1-160's in `release21/`. The release notes
+(doc/release_notes.rst) list what
 each release contains, its known limitations and what was not run. `runs/`
 keeps the record of every run that decided something.
 
@@ -171,15 +186,40 @@ class before and after:
 
 ![Release 2.0-160, base revision, routed](doc/layout_2.0-160_base.png)
 
+Release 2.1-160 recovers the 160 MHz grade's power. Its figures come from run
+r26 (layouts of commit 071ac5c), and its power plan (doc/power_plan.rst)
+gives each saving with its cause and cost:
+
+| Target | Limit | Base 2.1-160 | Shrink 2.1-160 |
+|---|---|---|---|
+| Power at the workload, typical corner | 143 mW at most | 140.33 mW | 140.57 mW |
+| Power with the core idle, no cell in flight | | 23.53 mW | 23.28 mW |
+| Die area | as release 1.0 | 2,990,167 um2 | 2,817,183 um2 |
+| Utilization of the scan netlist | 44% base, 48% at most shrink | 43.65% | 47.78% |
+| Setup slack, clk_core at 6.25 ns, cfg_clk at 12.5 ns | 0 ns or more | +0.112 ns | +0.029 ns |
+| Hold slack | 0 ns or more | +0.070 ns | +0.058 ns |
+| Clock insertion delay, slow corner, A_BIST_CLK pins counted | 3.0 ns at most | 2.08 ns | 1.87 ns |
+| Static IR drop at the workload | 18 mV per rail (3% locked) | 1.78 mV | 1.86 mV |
+| Static IR drop during the memory test, one pass | 18 mV per rail | 1.09 mV | 1.57 mV |
+| Power during the memory test, one pass | | 35.98 mW | 35.77 mW |
+| DRC (release set) and LVS | no marker | 0, LVS pass | 0, LVS pass |
+| Workload, 48 cells of 8 channels | 31,088 cycles | 30,746 cycles | same netlist |
+| First-beat latency | 12 + n cycles | 11 + n | same netlist |
+| Line and branch coverage | 90% | 100%, 99.6% | |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | |
+
+![Release 2.1-160, base revision, routed](doc/layout_2.1-160_base.png)
+
 ## Hand-off views
 
 Each revision's LEF abstract, Liberty views and pin list are committed under
 `handoff/REVISION` for release 1.0, `handoff/1.1/REVISION`,
-`handoff/2.0/REVISION` and `handoff/2.0-160/REVISION` for the later ones,
+`handoff/2.0/REVISION`, `handoff/2.0-160/REVISION` and
+`handoff/2.1-160/REVISION` for the later ones,
 and the sign-off's rebuilt check holds them equal to the ones that the
 layout builds. The table's paths are release 1.0's; a later release's
 views are built under `build/vRELEASE/REVISION` by the same targets with
-`RELEASE=...` (the 160 MHz grade is the default). The other views are built only. Fleurance-DCA
+`RELEASE=...` (release 2.1-160 is the default). The other views are built only. Fleurance-DCA
 integration notes (doc/integration.rst) describe how to use them.
 
 | View | Committed | Built | Make target |
@@ -205,6 +245,11 @@ integration notes (doc/integration.rst) describe how to use them.
 - The IR analysis assumes the chip's TopMetal2 grid given in the integration
   notes (straps every 150 um on each rail).
 - LANES = 16 is simulated at RTL only (see below), not laid out or signed off.
+- Release 2.1-160's bank data register holds on reads, where release
+  2.0-160's loaded the writer's next word: A_DIN differs on reads, which the
+  macro ignores, and `make unit-bank-strict` fails on it (a listed miss).
+  The shrink's setup margin is +0.029 ns. Its four-state gate simulation of
+  the memory test and the kit's full rule deck were not run.
 - The 160 MHz grade closes with small setup margins (+0.049 ns base,
   +0.113 ns shrink), and macro 9 of both revisions leads its read-data
   registers by less than the clock tree stage's 0.5 ns aim (see the release
@@ -223,8 +268,9 @@ integration notes (doc/integration.rst) describe how to use them.
 
 ## Using the repository
 
-Every target builds release 2.0-160, the 160 MHz grade, unless
-`RELEASE=1.0`, `RELEASE=1.1` or `RELEASE=2.0` is given. The sources of each
+Every target builds release 2.1-160, the 160 MHz grade with its power
+recovered, unless `RELEASE=1.0`, `RELEASE=1.1`, `RELEASE=2.0` or
+`RELEASE=2.0-160` is given. The sources of each
 release are kept in this checkout:
 
 | Release | Sources | Built under |
@@ -233,18 +279,22 @@ release are kept in this checkout:
 | 1.1 | Release 1.0's, with the patches of `eco/` applied to a copy | `build/v1.1/` |
 | 2.0 | Release 1.1's, with the patches and new files of `release2/` applied to a copy | `build/v2.0/` |
 | 2.0-160 | Release 2.0's, with the constraint and flow patches of `grade160/` applied to a copy | `build/v2.0-160/` |
+| 2.1-160 | Release 2.0-160's, with the RTL and flow patches of `release21/` applied to a copy | `build/v2.1-160/` |
 
-The sources of releases 1.0, 1.1 and 2.0 are not changed by later commits,
-so each release rebuilds byte for byte from this checkout, and `make
-releases-rebuilt` compares their routed DEFs and GDS with the checksums of
-their release runs in `grade160/releases.sha256` (`release2/releases.sha256`
-for release 2.0's own run).
+The sources of releases 1.0, 1.1, 2.0 and 2.0-160 are not changed by later
+commits, so each release rebuilds byte for byte from this checkout, and
+`make releases-rebuilt` compares their routed DEFs and GDS with the
+checksums of their release runs in `release21/releases.sha256`
+(`grade160/releases.sha256` and `release2/releases.sha256` for the earlier
+release runs).
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on the RTL
-of releases 1.0, 1.1, 2.0 and 2.0-160 (the last at 6.25 ns), the testbenches
-of releases 1.0, 2.0 and 2.0-160 at 16 lanes, and for the 160 MHz grade
-synthesis, the layout of the base revision
+of releases 1.0, 1.1, 2.0, 2.0-160 and 2.1-160 (the last two at 6.25 ns),
+the testbenches of releases 1.0, 2.0, 2.0-160 and 2.1-160 at 16 lanes,
+release 2.1-160's unit benches of the bank and the drain, its clock gates'
+duty at the workload and its unit equivalence proofs, and for release
+2.1-160 synthesis, the layout of the base revision
 through placement, equivalence of the placed netlist with the RTL, the
 early sign-off of the placed layout, the floorplan and scan check, the
 four-state reset check and the scan shift simulation. It also checks the
@@ -252,14 +302,14 @@ slot-buffer macro's map, read from the kit's netlist and layout, against
 the memory test's checkerboard. It ends with a line `N passed, N failed`
 and takes a few minutes.
 
-`make signoff` builds both revisions of the 160 MHz grade from a clean
+`make signoff` builds both revisions of release 2.1-160 from a clean
 checkout to GDS and the hand-off views, runs the sign-off command on each,
 runs the project's own checks of the routed layouts and compares the pins of
 the two revisions. It then runs the power and IR checks with the memory test
 as the workload on both revisions, and rebuilds the routed DEFs and GDS of
-releases 1.0, 1.1 and 2.0 and compares their checksums. `make signoff
-RELEASE=2.0`, `RELEASE=1.1` and `RELEASE=1.0` build and judge an earlier
-release; release 1.1's
+releases 1.0, 1.1, 2.0 and 2.0-160 and compares their checksums. `make
+signoff RELEASE=2.0-160`, `RELEASE=2.0`, `RELEASE=1.1` and `RELEASE=1.0`
+build and judge an earlier release; release 1.1's
 ECO stages (`eco/rewire.tcl` and `eco/reroute.tcl`) start from the routed
 release 1.0 databases.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
@@ -271,22 +321,27 @@ start-up without it (runs r14 and r15).
 
 | Target | What it builds or checks |
 |---|---|
-| `make synth` | Netlist at `build/v2.0-160/synth/fleurance.v` |
-| `make layout REVISION=base` | Stages through placement in `build/v2.0-160/base/`, and the scan netlist |
-| `make views REVISION=base` | Routed layout, GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin list in `build/v2.0-160/base/views/` |
-| `make handoff REVISION=base` | LEF, Liberty per corner and pin list with their titles in `build/v2.0-160/base/handoff/` |
-| `make path-report REVISION=base` | Worst paths and the worst endpoint of each class, both modes at every corner, in `build/v2.0-160/base/reports/` |
+| `make synth` | Netlist at `build/v2.1-160/synth/fleurance.v` |
+| `make layout REVISION=base` | Stages through placement in `build/v2.1-160/base/`, and the scan netlist |
+| `make views REVISION=base` | Routed layout, GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin list in `build/v2.1-160/base/views/` |
+| `make handoff REVISION=base` | LEF, Liberty per corner and pin list with their titles in `build/v2.1-160/base/handoff/` |
+| `make path-report REVISION=base` | Worst paths and the worst endpoint of each class, both modes at every corner, in `build/v2.1-160/base/reports/` |
 | `make RELEASE=2.0 broadcast-picture REVISION=base` | Picture of release 2.0's memory test broadcast nets in `doc/broadcast_base.png` |
 | `make mbist-power REVISION=base` | Power and IR with the memory test as the workload |
-| `make signoff` | Both revisions of the 160 MHz grade, sign-off and own checks, and the checksums of releases 1.0, 1.1 and 2.0 |
-| `make signoff RELEASE=2.0`, `RELEASE=1.1`, `RELEASE=1.0` | Both revisions of an earlier release, sign-off and own checks |
+| `make idle-power REVISION=base` | Power with the core idle, over the register run, which sends no cell |
+| `make gate-slack REVISION=base` | Setup and hold slack at every clock gate's enable, in `build/v2.1-160/base/reports/` |
+| `make units` | Release 2.1-160's bank (with the writer) and drain beside release 2.0-160's; `make unit-bank-strict` also compares A_DIN on reads and fails |
+| `make gate-duty` | Each new clock gate's share of clock edges at the workload, and the flip-flops behind it |
+| `make equiv-units` | The units gated on their own load conditions, proved equal to release 2.0-160's |
+| `make signoff` | Both revisions of release 2.1-160, sign-off and own checks, and the checksums of releases 1.0, 1.1, 2.0 and 2.0-160 |
+| `make signoff RELEASE=2.0-160`, `2.0`, `1.1`, `1.0` | Both revisions of an earlier release, sign-off and own checks |
 | `make RELEASE=1.0 views REVISION=base` | Release 1.0's layout and views in `build/base/` |
 | `make RELEASE=1.1 views REVISION=base` | The release 1.1 ECO and its views in `build/v1.1/base/` |
 | `make RELEASE=1.1 eco-paths REVISION=base` | Worst paths through the rewired spare gates |
-| `make signoff-function-1.0`, `-1.1`, `-2.0`, `-2.0-160` | Function checks of each release's RTL, the last at 6.25 ns |
+| `make signoff-function-1.0`, `-1.1`, `-2.0`, `-2.0-160`, `-2.1-160` | Function checks of each release's RTL, the last two at 6.25 ns |
 | `make bench-lanes16` | The release 1.0 testbench with the top at 16 lanes |
 | `make bench-lanes16-2.0` | The release 2.0 testbench with the top at 16 lanes, the memory test included |
-| `make bench-lanes16-2.0-160` | The same at the 160 MHz grade's 6.25 ns |
+| `make bench-lanes16-2.0-160`, `-2.1-160` | The same at the 160 MHz grade's 6.25 ns |
 | `make sram-map` | The slot-buffer macro's cell map from the kit's netlist and layout, and the checkerboard on it |
 
 The project needs the machine's `signoff` command, which is its sign-off:
@@ -342,9 +397,10 @@ all six passed with the same latency and workload.
 | `eco/` | Release 1.1: RTL, model and bench patches, ECO stages and their make include |
 | `release2/` | Release 2.0: RTL, model, bench, flow and constraint patches, the memory test controller and the bench's macro model, its make include, the broadcast picture and the earlier releases' checksums |
 | `grade160/` | Release 2.0-160: constraint and flow patches, design description, make include and the checksums of releases 1.0, 1.1 and 2.0 |
-| `checks/` | Own checks: floorplan and scan targets, clocks, utilization, pins, TopMetal2, scan shift, reset |
+| `release21/` | Release 2.1-160: RTL and flow patches, the flow's gate slack report, faults of the gates, design description, make include and the checksums of releases 1.0, 1.1, 2.0 and 2.0-160 |
+| `checks/` | Own checks: floorplan and scan targets, clocks, utilization, pins, TopMetal2, scan shift, reset, unit benches and clock gate duty of release 2.1-160, and the power breakdown by class and unit |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
-| `doc/` | Specification, interface, integration notes, design review |
+| `doc/` | Specification, interface, integration notes, design review, release notes and the plans of each release |
 | `runs/` | Table of layout runs and a record of each run that decided something |
 | `handoff/` | Committed hand-off views of each revision and release, generated by `make handoff` |
 | `tools/` | Tool command lines, the synthesis script and hooks |
