@@ -9,7 +9,12 @@ under the SoC's budget of 143 mW: 140.33 mW (base) and 140.57 mW (shrink),
 from 152.19 and 152.00 mW in release 2.0-160. It keeps release 2.0-160's
 function cycle for cycle at every port, its registers, ID (0x0002_0020),
 clocks, outlines, pins and limits, and both revisions are placed and routed
-again. RELEASE_RUN_SENTENCE
+again. Run r26 closed both revisions on the layouts of commit 071ac5c, and
+release run r27, ``make signoff`` with the release bars on a fresh clone of
+that commit, signed off both revisions (SIGNOFF PASS, 33 passed each),
+passed the own checks, the pin comparison and the memory test power runs,
+and rebuilt releases 1.0, 1.1, 2.0 and 2.0-160 byte for byte, with layouts
+equal to run r26's.
 
 What changed
 ~~~~~~~~~~~~

@@ -339,3 +339,15 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 973,863, 975,264
+   * - `r27 <r27_release.rst>`_
+     - 071ac5c
+     - both, releases 1.0, 1.1, 2.0, 2.0-160 and 2.1-160
+     - release run of release 2.1-160: SIGNOFF PASS on both revisions, own
+       checks, memory test power, 1.0, 1.1, 2.0 and 2.0-160 rebuilt byte
+       for byte, layouts equal to r26's
+     - +0.112, +0.029
+     - 0
+     - +0.070, +0.058
+     - 0
+     - 0
+     - 973,863, 975,264

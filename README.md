@@ -73,7 +73,12 @@ ports, pins and outlines are release 2.0-160's. Run r26 closed it on the
 layouts of commit 071ac5c: SIGNOFF PASS for fleurance-base-2.1-160 and
 fleurance-shrink-2.1-160 (32 passed each), the own checks of both layouts
 (9 of 9 each), the pin comparison and the memory test power runs passed.
-RELEASE_RUN_README One deviation stands: a bank's data register holds on
+The release commit is 071ac5c. Run r27, `make signoff` with the release
+bars on a fresh clone of it with nothing open, gave SIGNOFF PASS for both
+revisions (33 passed each, levels not applicable), passed the own checks of
+both layouts, the pin comparison and the memory test power runs, and
+rebuilt releases 1.0, 1.1, 2.0 and 2.0-160 byte for byte; its layouts equal
+run r26's. One deviation stands: a bank's data register holds on
 reads, so A_DIN there differs from release 2.0-160's while the macro, which
 ignores it, is enabled; `make unit-bank-strict` fails on it, and a data gate
 that keeps A_DIN equal measured over the budget (see the power plan,
