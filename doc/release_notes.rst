@@ -14,7 +14,8 @@ release run r27, ``make signoff`` with the release bars on a fresh clone of
 that commit, signed off both revisions (SIGNOFF PASS, 33 passed each),
 passed the own checks, the pin comparison and the memory test power runs,
 and rebuilt releases 1.0, 1.1, 2.0 and 2.0-160 byte for byte, with layouts
-equal to run r26's.
+equal to run r26's. The kit's full rule deck found no marker on the final
+GDS of either revision (run r26).
 
 What changed
 ~~~~~~~~~~~~
@@ -101,7 +102,6 @@ Those of release 2.0-160 stand, apart from its setup margin. In addition:
   0.061 ns on the flow's own timing.
 - The memory test's four-state gate simulation was not repeated after the
   stage gate was removed.
-- The kit's full rule deck was not run on release 2.1-160's GDS.
 
 Release 2.0-160, the 160 MHz grade
 ----------------------------------

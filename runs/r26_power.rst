@@ -565,8 +565,14 @@ and ``doc/layout_2.1-160_shrink.png``.
 Not run here
 ------------
 
-The kit's full rule deck was not run on release 2.1-160's GDS; the release
-set of the sign-off's DRC ran on both. A four-state gate simulation of the
+``make signoff-full-deck REVISION=base`` (and ``shrink``) ran the kit's full
+rule deck, 862 rules with the extra rules, on the final GDS (base
+``93607be0...``, shrink ``150f5962...``, dates blanked) and found no marker
+(3,347 s and 3,239 s, while the release run shared the machine). As in the
+earlier releases, the macros are black boxes to it and density is not
+checked.
+
+A four-state gate simulation of the
 memory test, in which the review had found the removed stage gate's
 enable unknown, was not repeated; the sign-off's gate simulation is
 two-state. The strict form of the bank bench (``make unit-bank-strict``)

@@ -82,7 +82,8 @@ run r26's. One deviation stands: a bank's data register holds on
 reads, so A_DIN there differs from release 2.0-160's while the macro, which
 ignores it, is enabled; `make unit-bank-strict` fails on it, and a data gate
 that keeps A_DIN equal measured over the budget (see the power plan,
-doc/power_plan.rst). The kit's full rule deck was not run on this release.
+doc/power_plan.rst). The kit's full rule deck found no marker on the final
+GDS of both revisions (run r26).
 
 The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
 are patches in `eco/`, release 2.0's in `release2/`, the 160 MHz grade's
@@ -208,6 +209,7 @@ gives each saving with its cause and cost:
 | Static IR drop during the memory test, one pass | 18 mV per rail | 1.09 mV | 1.57 mV |
 | Power during the memory test, one pass | | 35.98 mW | 35.77 mW |
 | DRC (release set) and LVS | no marker | 0, LVS pass | 0, LVS pass |
+| DRC with the kit's extra rules | no marker | 0 (run r26) | 0 (run r26) |
 | Workload, 48 cells of 8 channels | 31,088 cycles | 30,746 cycles | same netlist |
 | First-beat latency | 12 + n cycles | 11 + n | same netlist |
 | Line and branch coverage | 90% | 100%, 99.6% | |
@@ -254,7 +256,7 @@ integration notes (doc/integration.rst) describe how to use them.
   2.0-160's loaded the writer's next word: A_DIN differs on reads, which the
   macro ignores, and `make unit-bank-strict` fails on it (a listed miss).
   The shrink's setup margin is +0.029 ns. Its four-state gate simulation of
-  the memory test and the kit's full rule deck were not run.
+  the memory test was not run.
 - The 160 MHz grade closes with small setup margins (+0.049 ns base,
   +0.113 ns shrink), and macro 9 of both revisions leads its read-data
   registers by less than the clock tree stage's 0.5 ns aim (see the release
