@@ -92,18 +92,19 @@ idle-power: $(R21_DIR)/sources.applied signoff/power-2.1-160-$(REVISION).toml
 # Earlier releases, rebuilt
 # Each earlier release's routed DEF and GDS are built from this checkout and
 # compared with the checksums of its release run.
+EARLIER_RELEASES := 1.0 1.1 2.0 2.0-160
 RELEASE_SUMS := release21/releases.sha256
-EARLIER_VIEWS := $(foreach dir,build build/v1.1 build/v2.0 build/v2.0-160,$(foreach rev,base shrink,$(dir)/$(rev)/9_final.def $(dir)/$(rev)/fleurance.gds))
+release_folder = $(if $(filter 1.0,$(1)),build,build/v$(1))
+EARLIER_VIEWS = $(foreach release,$(EARLIER_RELEASES),$(foreach rev,base shrink,\
+    $(call release_folder,$(release))/$(rev)/9_final.def $(call release_folder,$(release))/$(rev)/fleurance.gds))
 
 releases-rebuilt:
-	$(MAKE) --no-print-directory RELEASE=1.0 REVISION=base build/base/fleurance.gds
-	$(MAKE) --no-print-directory RELEASE=1.0 REVISION=shrink build/shrink/fleurance.gds
-	$(MAKE) --no-print-directory RELEASE=1.1 REVISION=base build/v1.1/base/fleurance.gds
-	$(MAKE) --no-print-directory RELEASE=1.1 REVISION=shrink build/v1.1/shrink/fleurance.gds
-	$(MAKE) --no-print-directory RELEASE=2.0 REVISION=base build/v2.0/base/fleurance.gds
-	$(MAKE) --no-print-directory RELEASE=2.0 REVISION=shrink build/v2.0/shrink/fleurance.gds
-	$(MAKE) --no-print-directory RELEASE=2.0-160 REVISION=base build/v2.0-160/base/fleurance.gds
-	$(MAKE) --no-print-directory RELEASE=2.0-160 REVISION=shrink build/v2.0-160/shrink/fleurance.gds
+	@for release in $(EARLIER_RELEASES); do \
+	    folder=build/v$$release; [ $$release = 1.0 ] && folder=build; \
+	    for rev in base shrink; do \
+	        $(MAKE) --no-print-directory RELEASE=$$release REVISION=$$rev $$folder/$$rev/fleurance.gds || exit 1; \
+	    done; \
+	done
 	python3 checks/release_sums.py $(RELEASE_SUMS) $(EARLIER_VIEWS)
 
 SIGNOFF_EXTRAS := mbist-power-base mbist-power-shrink releases-rebuilt
