@@ -377,3 +377,5 @@ include checks/checks.mk
 include checks/lanes16.mk
 include checks/units.mk
 include checks/gate_duty.mk
+include checks/mbist_xcheck.mk
+include checks/period_check.mk
