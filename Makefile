@@ -42,9 +42,11 @@ LAYOUT_KIND := full
 # release 2.0's sources with the changes of grade160/ (see
 # grade160/release.mk). Release 2.1-160 recovers the grade's power with
 # clock gating and a leaner clock tree and repair (see release21/release.mk).
-# Each is built under build/vRELEASE. The newest release is the default.
-RELEASES := 1.0 1.1 2.0 2.0-160 2.1-160
-RELEASE ?= 2.1-160
+# Release 2.1.1-160 hands off release 2.1-160's layouts with timing views of
+# both modes, compared with flat timing (see release211/release.mk). Each is
+# built under build/vRELEASE. The newest release is the default.
+RELEASES := 1.0 1.1 2.0 2.0-160 2.1-160 2.1.1-160
+RELEASE ?= 2.1.1-160
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error RELEASE must be one of $(RELEASES), not '$(RELEASE)')
 endif
@@ -65,6 +67,9 @@ include grade160/release.mk
 endif
 ifeq ($(RELEASE),2.1-160)
 include release21/release.mk
+endif
+ifeq ($(RELEASE),2.1.1-160)
+include release211/release.mk
 endif
 
 .DELETE_ON_ERROR:
@@ -195,8 +200,8 @@ routed: $(ROUTED)
 # make handoff writes each view with its title under build/REVISION/handoff,
 # and make handoff-install copies them to handoff/REVISION for a release. The
 # sign-off's rebuilt check compares the two.
-HANDOFF_VIEWS := fleurance.lef fleurance_slow.lib fleurance_typical.lib fleurance_fast.lib fleurance_pins.txt
-HANDOFF_BUILT := $(LAYOUT_DIR)/handoff
+HANDOFF_VIEWS ?= fleurance.lef fleurance_slow.lib fleurance_typical.lib fleurance_fast.lib fleurance_pins.txt
+HANDOFF_BUILT ?= $(LAYOUT_DIR)/handoff
 
 $(VIEWS)/fleurance.lef $(VIEWS)/fleurance_pins.txt: $(ROUTED)
 	@test -s $@ || { echo "views: the final stage wrote no $@" >&2; exit 1; }
@@ -356,7 +361,8 @@ endif
 # Continuous integration
 # Every check runs even after one has failed, and the last line counts them.
 CI_CHECKS := signoff-function-1.0 signoff-function-1.1 signoff-function-2.0 signoff-function-2.0-160 signoff-function-2.1-160 \
-    bench-lanes16 bench-lanes16-2.0 bench-lanes16-2.0-160 bench-lanes16-2.1-160 units gate-duty equiv-units \
+    signoff-function-2.1.1-160 bench-lanes16 bench-lanes16-2.0 bench-lanes16-2.0-160 bench-lanes16-2.1-160 units gate-duty equiv-units \
+    period-check mbist-xcheck-rtl \
     synth layout equiv early floorplan-check xcheck scan-shift sram-map
 
 ci:
