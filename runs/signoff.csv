@@ -82,6 +82,23 @@ fleurance-base-2.1-160,slot_cycles_over_nominal,1.00085
 fleurance-base-2.1-160,synth_cells,34941
 fleurance-base-2.1-160,timed_endpoints,42625
 fleurance-base-2.1-160,wire_length_um,4.09676e+06
+fleurance-base-2.1.1-160,bench_lanes,32
+fleurance-base-2.1.1-160,bench_mbist_cycles,51244
+fleurance-base-2.1.1-160,bench_slot_cycles,30746
+fleurance-base-2.1.1-160,cell_area_um2,973863
+fleurance-base-2.1.1-160,core_area_um2,2.91354e+06
+fleurance-base-2.1.1-160,die_area_um2,2.99017e+06
+fleurance-base-2.1.1-160,excepted_endpoints,1480
+fleurance-base-2.1.1-160,exceptions,9
+fleurance-base-2.1.1-160,hold_slack_ns,0.069542
+fleurance-base-2.1.1-160,max_delays_ns,27.415
+fleurance-base-2.1.1-160,period_ns,6.25
+fleurance-base-2.1.1-160,power_mw,140.332
+fleurance-base-2.1.1-160,setup_slack_ns,0.11236
+fleurance-base-2.1.1-160,slot_cycles_over_nominal,1.00085
+fleurance-base-2.1.1-160,synth_cells,34941
+fleurance-base-2.1.1-160,timed_endpoints,42625
+fleurance-base-2.1.1-160,wire_length_um,4.09676e+06
 fleurance-shrink,bench_lanes,32
 fleurance-shrink,bench_slot_cycles,30746
 fleurance-shrink,cell_area_um2,992693
@@ -165,3 +182,20 @@ fleurance-shrink-2.1-160,slot_cycles_over_nominal,1.00085
 fleurance-shrink-2.1-160,synth_cells,34941
 fleurance-shrink-2.1-160,timed_endpoints,42625
 fleurance-shrink-2.1-160,wire_length_um,4.1504e+06
+fleurance-shrink-2.1.1-160,bench_lanes,32
+fleurance-shrink-2.1.1-160,bench_mbist_cycles,51244
+fleurance-shrink-2.1.1-160,bench_slot_cycles,30746
+fleurance-shrink-2.1.1-160,cell_area_um2,975264
+fleurance-shrink-2.1.1-160,core_area_um2,2.74215e+06
+fleurance-shrink-2.1.1-160,die_area_um2,2.81718e+06
+fleurance-shrink-2.1.1-160,excepted_endpoints,1480
+fleurance-shrink-2.1.1-160,exceptions,9
+fleurance-shrink-2.1.1-160,hold_slack_ns,0.057558
+fleurance-shrink-2.1.1-160,max_delays_ns,27.415
+fleurance-shrink-2.1.1-160,period_ns,6.25
+fleurance-shrink-2.1.1-160,power_mw,140.567
+fleurance-shrink-2.1.1-160,setup_slack_ns,0.028598
+fleurance-shrink-2.1.1-160,slot_cycles_over_nominal,1.00085
+fleurance-shrink-2.1.1-160,synth_cells,34941
+fleurance-shrink-2.1.1-160,timed_endpoints,42625
+fleurance-shrink-2.1.1-160,wire_length_um,4.1504e+06
