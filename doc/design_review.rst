@@ -10,8 +10,9 @@ the ports. Rows T1 to T11 were found while the plan's figures were worked out
 and the block was built. Rows U1 to U14, in their own table below, were found
 in the plan of release 1.1, rows V1 onward in that of release 2.0, rows
 G1 to G5 and W1 to W13 in the job and the timing plan of the 160 MHz grade,
-and rows P1 to P5, Y1 to Y6 and H1 in the power recovery of release
-2.1-160. Where no fix was needed, the row says why.
+rows P1 to P5, Y1 to Y6 and H1 in the power recovery of release 2.1-160,
+and rows K1 to K6 and Q1 to Q3 in the hand-off views of release 2.1.1-160.
+Where no fix was needed, the row says why.
 
 A bench run is named by its plusargs, as the sign-off command names it
 (``test=traffic,seed=1``), and the table quotes the bench message that fails
@@ -1090,3 +1091,122 @@ sign-off's bench. Run r26 is the release's record.
      - Taken. Every gate in front of such registers also opens while its
        unit's reset is applied.
      - Sign-off bench, 16 of 16 items
+
+Release 2.1.1-160
+-----------------
+
+Rows K1 to K6 are the cases of the hand-off views job that were worked
+before the job was filed: case values and exceptions at the ports, the
+derate convention, the comparison's fault, the layouts' checksums, the
+number of timing sessions and the clock latency rule. Rows Q1 to Q3 were
+found while the comparison was built: two by the flat run itself and one in
+the views. Runs r28 and r29 are the release's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The functional view gives ``scan_en``, ``test_mode`` and ``scan_out``
+       no arc and the resets and ``scan_in`` a setup arc only. A harness
+       register in front of every input would stop the case values, and the
+       flat run would time pairs that the view lacks; the resets' view arc
+       is a full-cycle check, not the block's maximum delay.
+     - high
+     - Taken. The held pins come straight from harness ports, with the case
+       values of the block's constraints on them, and get no harness
+       register. The port exceptions are read from the block's constraints
+       and applied from the harness registers in both runs. The views'
+       bounded checks hold the delay and setup inside the block (row Q3).
+       A pair timed by one run alone fails unless the committed list names
+       it; the list is empty, since the untimed pairs are untimed in both.
+     - ``make view-compare`` on both revisions, both modes, every corner
+       (run r28)
+   * - K2
+     - The views carry the block's 5% derates, so a harness that derates
+       the block's instance counts them twice, and one without derates makes
+       its own paths look optimistic.
+     - medium
+     - Taken. The harness cells take the block's derates in both runs; in
+       the view run the block's instance takes no cell-delay derate. The
+       model left the derates out of its clock-to-output arcs, which the
+       view script now scales (row Q3). The integration notes state the
+       convention.
+     - The comparison's table, all pairs within 3 ps (run r28)
+   * - K3
+     - A fault command must pass on a clean copy, and the copy of the
+       project lacks the routed database and extraction, so rebuilding a
+       view would rebuild the layout.
+     - high
+     - Taken. The fault ``view_at_wrong_corner`` names the routed database,
+       netlist, extraction and the two views it uses, replaces the slow
+       functional view by the typical one, and compares that view alone
+       without remaking anything. Listed misses are allowed 2 ps of growth
+       and stand in ``signoff/pending``; there are none.
+     - The fault in the release's sign-off: 933 misses on the bad copy,
+       a pass on the clean one
+   * - K4
+     - Release 2.1-160's layouts had only checksum prefixes, and new views
+       written by a layout stage would rerun the layout.
+     - medium
+     - Taken. The first commit added the full sums from a rebuild of
+       071ac5c (equal to the prefixes of runs r26 and r27). The views are
+       written by rules that read the routed database and extraction, with
+       their constraints derived inside the view scripts.
+     - ``make releases-rebuilt`` in the release run
+   * - K5
+     - Two revisions, two modes, three corners, two contexts and two runs
+       would make 48 timing sessions, more with the fault and the earlier
+       releases.
+     - medium
+     - Taken. Corners are scenes and both contexts are instances of one
+       harness: each revision is timed in three sessions (flat, both modes;
+       the functional views; the shift views, whose arcs differ), and the
+       fault compares one view in two. The earlier releases were compared
+       once, for releases 1.0 and 2.1-160 only.
+     - The release run's record
+   * - K6
+     - The integration notes gave the chip's share as 3.0 ns less the mean
+       arrival for release 1.0, but less the largest insertion for release
+       2.1-160, 0.17 ns (base) and 0.14 ns (shrink) away from the budgets'
+       reference.
+     - medium
+     - Taken. One rule, tied to the budgets' reference, with every release's
+       figures, and the release 2.1-160 section corrected to 1.09 ns
+       (base) and 1.27 ns (shrink). The harness clocks its registers at the
+       mean arrival that its flat run measures.
+     - The integration notes, section Clocks; the harness's latency file
+   * - Q1
+     - The harness fed every launch register from one data net, so the
+       timer took the block's gates whose inputs all come from ports as
+       switching together, and the flat run's minimum delays came out up to
+       0.2 ns short.
+     - high
+     - Taken. Each launch register has a data input of its own.
+     - Run r28, flat hold slack equal to the views' within 3 ps
+   * - Q2
+     - Read with the block's instance path, the extraction's port nets were
+       not joined to the harness pins that drive and load them, so the flat
+       run lost the port wires, 22 ps on every ``clk_core`` input.
+     - medium
+     - Taken. The harness's extraction is written from the block's, with
+       each port net rooted at its harness pin and the two contexts' clock
+       nets joined at the clock port.
+     - Run r28
+   * - Q3
+     - The model writer leaves the constraints' derates out of the
+       clock-to-output arcs (up to 0.17 ns optimistic at the slow corner)
+       and subtracts the clock's insertion from the checks of ports bounded
+       by a maximum delay (up to 1.76 ns optimistic).
+     - high
+     - Taken. The view script scales the clock-to-output tables by the
+       constraints' derates, sets every check to its value timed at zero
+       slews in the same session, and makes a bounded check independent of
+       the clock's transition.
+     - Run r28; the views of releases 1.0 and 2.1-160 show both faults
+       (run r29)

@@ -62,44 +62,70 @@ clock itself, not ``clk_core`` with an enable, because the block times the
 paths between the two as synchronous ones and has no synchronizer between
 them. Both clock ports are at the south centre.
 
-The clock latency from each port to the block's registers is given below, as
-the mean arrival in the functional mode at the registers. The Liberty views
-are written from the same routed layouts.
+The chip balances every baseband block to an insertion delay of 3.0 ns at the
+slow corner. The port budgets below count from the mean arrival of the
+block's registers, as the block's constraints compute it with each clock port
+driven by an ``sg13g2_buf_4`` (the driver that the budgets assume at every
+port). One rule follows for every release: clock your own registers at that
+mean arrival, so deliver the clock to the input of the buffer that drives the
+block's clock port at 3.0 ns less the mean arrival. The table gives the mean
+arrival of each release's registers in the functional mode, and the share of
+your tree at the slow corner. At the other corners the block's share shrinks
+with the cell delays, as the figures show. The block holds its own latency to
+3.0 ns at the slow corner, and its registers to within 0.3 ns of their
+clock's mean arrival at every corner (the clock check of ``make signoff``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock, corner
-     - Base, ns
-     - Shrink, ns
-   * - ``clk_core``, slow
-     - 1.74
-     - 1.83
-   * - ``clk_core``, typical
-     - 1.10
-     - 1.16
-   * - ``clk_core``, fast
-     - 0.74
-     - 0.78
-   * - ``cfg_clk``, slow
-     - 1.61
-     - 1.82
-   * - ``cfg_clk``, typical
-     - 1.03
-     - 1.15
-   * - ``cfg_clk``, fast
-     - 0.72
-     - 0.79
+   * - Release, revision
+     - ``clk_core`` mean arrival, slow, typical, fast (ns)
+     - ``cfg_clk`` mean arrival, slow, typical, fast (ns)
+     - Your tree's share at slow, ``clk_core``, ``cfg_clk`` (ns)
+   * - 1.0 and 1.1, base
+     - 1.77, 1.10, 0.71
+     - 1.65, 1.04, 0.70
+     - 1.23, 1.35
+   * - 1.0 and 1.1, shrink
+     - 1.86, 1.16, 0.76
+     - 1.89, 1.18, 0.80
+     - 1.14, 1.11
+   * - 2.0, base
+     - 1.86, 1.16, 0.76
+     - 1.80, 1.13, 0.77
+     - 1.14, 1.20
+   * - 2.0, shrink
+     - 1.65, 1.02, 0.66
+     - 1.57, 0.98, 0.66
+     - 1.35, 1.43
+   * - 2.0-160, base
+     - 1.83, 1.14, 0.75
+     - 1.83, 1.16, 0.79
+     - 1.17, 1.17
+   * - 2.0-160, shrink
+     - 1.68, 1.04, 0.67
+     - 1.65, 1.03, 0.70
+     - 1.32, 1.35
+   * - 2.1-160 and 2.1.1-160, base
+     - 1.91, 1.17, 0.74
+     - 1.86, 1.15, 0.76
+     - 1.09, 1.14
+   * - 2.1-160 and 2.1.1-160, shrink
+     - 1.73, 1.05, 0.66
+     - 1.56, 0.96, 0.63
+     - 1.27, 1.44
 
-The chip balances every baseband block to an insertion delay of 3.0 ns at the
-slow corner. Treat each clock port of the block as a sink whose own latency is
-the figure above, so that your tree adds the rest before the port. For
-``clk_core`` at the slow corner this is about 1.26 ns in the base revision and
-1.17 ns in the shrink. At the other corners
-the block's share shrinks with the cell delays, as the table shows. The block
-holds its own latency to 3.0 ns at the slow corner, and its registers to within
-0.3 ns of their clock's mean arrival at every corner (the clock check of
-``make signoff``).
+Each figure is the clock check's mean over the registers of the rising-edge
+arrival, taken midway between early and late, on the release's layouts
+rebuilt byte for byte. The figures include the
+``sg13g2_buf_4`` at the port; where your last buffer differs, its delay into
+the block's port net differs by the same amount. Release 1.0's figures as
+first published (1.74 ns base and 1.83 ns shrink for ``clk_core`` at the
+slow corner) differ from these by up to 0.07 ns; the table's come from the
+clock check as it runs today (run r28's record) and replace them. Measured from the port pin itself, with the clock arriving there
+at a 0.15 ns transition, release 2.1.1-160's registers arrive on average at
+1.70 ns (base) and 1.61 ns (shrink) at the slow corner, which is where the
+view comparison's harness clocks its own registers (see `Liberty models`_).
 
 In scan shift both clock ports must carry the same 50 MHz scan clock.
 
@@ -325,6 +351,91 @@ the scan patterns cannot control, so your pattern generator must treat it as
 unknown. Releases 1.0 and 1.1 have no memory test: their BIST ports are tied
 inactive, and the memories are reached only through the function.
 
+Release 2.1.1-160
+-----------------
+
+Release 2.1.1-160 hands off release 2.1-160's layouts again, byte for byte
+(base DEF ``357d1912...``, GDS ``93607be0...``; shrink DEF ``0f1ce034...``,
+GDS ``150f5962...``), with new timing views. Function, registers, ID
+(0x0002_0020), ports, pins, outlines, power and the scan chains are release
+2.1-160's, so a chip that has taken release 2.1-160 keeps its GDS, netlist,
+SPEF, LEF and scan patterns, and takes only the Liberty views again.
+
+Each revision has six Liberty views under ``handoff/2.1.1-160/REVISION``:
+the functional mode and scan shift at the slow, typical and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Chip mode that uses it
+     - What it times
+   * - ``fleurance_func_CORNER.lib``
+     - Functional operation, ``scan_en`` and ``test_mode`` at 0
+     - Every functional port against its clock; the resets and
+       ``scan_in`` by their maximum delays (see `Liberty models`_)
+   * - ``fleurance_shift_CORNER.lib``
+     - Scan shift, ``scan_en`` and ``test_mode`` at 1, the 50 MHz scan clock
+       on both clock ports
+     - ``scan_in`` and ``scan_out`` against the scan clock, the other ports
+       as the shift constraints time them, the resets by their 12.0 ns
+       bound
+
+Release 2.1.1-160's clock latencies are release 2.1-160's (see `Clocks`_):
+``clk_core`` arrives on average at 1.91, 1.17 and 0.74 ns (base) and 1.73,
+1.05 and 0.66 ns (shrink) at the slow, typical and fast corners, and
+``cfg_clk`` at 1.86, 1.15 and 0.76 ns (base) and 1.56, 0.96 and 0.63 ns
+(shrink). Your tree's share at the slow corner is 1.09 ns (base) and
+1.27 ns (shrink) for ``clk_core``.
+
+The views were compared with flat timing of the block in a harness (``make
+view-compare REVISION=...``, see `Liberty models`_). On both revisions, in
+both modes, at every corner and in both driver and load contexts, the views'
+slack is within 3 ps of the flat slack at every port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner (view slack less flat slack, ps, most above / most below)
+     - Base, strong
+     - Base, weak
+     - Shrink, strong
+     - Shrink, weak
+   * - Functional, slow
+     - +2.0 / −2.3
+     - +2.8 / −2.9
+     - +1.5 / −2.3
+     - +1.7 / −2.1
+   * - Functional, typical
+     - +1.9 / −2.0
+     - +2.4 / −2.2
+     - +0.6 / −1.1
+     - +1.2 / −2.0
+   * - Functional, fast
+     - +1.5 / −1.4
+     - +1.7 / −1.7
+     - +0.5 / −0.6
+     - +0.8 / −0.9
+   * - Scan shift, slow
+     - +2.0 / −3.0
+     - +2.8 / −2.9
+     - +1.5 / −2.3
+     - +1.7 / −2.1
+   * - Scan shift, typical
+     - +1.9 / −2.0
+     - +2.4 / −2.2
+     - +0.6 / −1.1
+     - +1.2 / −2.0
+   * - Scan shift, fast
+     - +1.6 / −1.4
+     - +1.7 / −1.7
+     - +0.5 / −0.6
+     - +0.8 / −2.0
+
+The figures are those of run r28.
+
+No port is listed as a miss, and no port reads more than 50 ps pessimistic.
+
 Release 2.1-160
 ---------------
 
@@ -339,9 +450,10 @@ Both revisions are new layouts, so you take all of their views again: GDS,
 netlist, SPEF, LEF and the Liberty views, and you generate the scan
 patterns again, since the chains are stitched again by location. The
 clock latencies changed, as the table gives (the own clock check's mean
-arrival at the registers); balance your trees to these. For ``clk_core`` at
-the slow corner your tree adds about 0.92 ns (base) or 1.13 ns (shrink)
-before the port to reach 3.0 ns.
+arrival at the registers); balance your trees to these by the rule of
+`Clocks`_. For ``clk_core`` at the slow corner your tree delivers the clock
+1.09 ns (base) or 1.27 ns (shrink) before the block's registers, to the input
+of the buffer that drives the port.
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +510,9 @@ are stitched again by location, so the chip's scan patterns must be
 generated again. The block's clock latencies and IR figures at 160 MHz are
 given below (run r23; the latencies are the own clock check's mean arrival
 at the registers); balance the chip's trees to the grade's latencies, not
-to release 2.0's. For ``clk_core`` at the slow corner your tree adds about
-1.17 ns (base) or 1.32 ns (shrink) before the port to reach 3.0 ns.
+to release 2.0's, by the rule of `Clocks`_. For ``clk_core`` at the slow
+corner your tree delivers the clock 1.17 ns (base) or 1.32 ns (shrink) before
+the block's registers, to the input of the buffer that drives the port.
 
 .. list-table::
    :header-rows: 1
@@ -488,17 +601,16 @@ Hand-off views
 --------------
 
 The views that you read without running the flow are committed for each
-revision and release: release 1.0's under ``handoff/REVISION``, release
-1.1's under ``handoff/1.1/REVISION``, release 2.0's under
-``handoff/2.0/REVISION`` and the 160 MHz grade's under
-``handoff/2.0-160/REVISION``. ``make handoff REVISION=base`` (or ``shrink``)
-writes the 160 MHz grade's under ``build/v2.0-160/REVISION/handoff`` from the
-routed layout, each with a first line that names the make target, and the
-sign-off run compares the committed copies with the ones just built;
-``RELEASE=1.0``, ``RELEASE=1.1`` and ``RELEASE=2.0`` select an earlier
-release. The other views are built only, under ``build/v2.0-160/REVISION``
-(``build/vRELEASE/REVISION`` for releases 1.1 and 2.0, ``build/REVISION``
-for release 1.0), by ``make views``.
+revision and release: release 1.0's under ``handoff/REVISION``, and each
+later release's under ``handoff/RELEASE/REVISION`` (1.1, 2.0, 2.0-160,
+2.1-160 and 2.1.1-160). ``make handoff REVISION=base`` (or ``shrink``)
+writes release 2.1.1-160's under ``build/v2.1.1-160/REVISION/handoff`` from
+the routed layout, each with a first line that names the make target, and
+the sign-off run compares the committed copies with the ones just built;
+``RELEASE=...`` selects an earlier release. The other views are built only,
+by ``make views``, under ``build/v2.1-160/REVISION`` for releases 2.1-160 and
+2.1.1-160 (``build/vRELEASE/REVISION`` for the earlier ones,
+``build/REVISION`` for release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -508,44 +620,89 @@ for release 1.0), by ``make views``.
      - Where
    * - LEF abstract
      - ``fleurance.lef``
-     - Committed in ``handoff/REVISION``
-   * - Liberty, one per corner
-     - ``fleurance_slow.lib``, ``fleurance_typical.lib``,
-       ``fleurance_fast.lib``
-     - Committed in ``handoff/REVISION``
+     - Committed in ``handoff/2.1.1-160/REVISION``
+   * - Liberty, per mode and corner
+     - ``fleurance_func_slow.lib``, ``fleurance_func_typical.lib``,
+       ``fleurance_func_fast.lib``, ``fleurance_shift_slow.lib``,
+       ``fleurance_shift_typical.lib``, ``fleurance_shift_fast.lib``
+     - Committed in ``handoff/2.1.1-160/REVISION``
    * - Pin list
      - ``fleurance_pins.txt``
-     - Committed in ``handoff/REVISION``
+     - Committed in ``handoff/2.1.1-160/REVISION``
    * - GDS
      - ``fleurance.gds``
-     - Built in ``build/REVISION``
+     - Built in ``build/v2.1-160/REVISION``
    * - Netlist
      - ``views/fleurance.v``, without fill cells
-     - Built in ``build/REVISION``
+     - Built in ``build/v2.1-160/REVISION``
    * - SPEF, one per corner
      - ``views/fleurance_slow.spef``, ``views/fleurance_typical.spef``,
        ``views/fleurance_fast.spef``
-     - Built in ``build/REVISION``
+     - Built in ``build/v2.1-160/REVISION``
    * - SDC, one per mode
      - ``views/fleurance_func.sdc``, ``views/fleurance_shift.sdc``
-     - Built in ``build/REVISION``
+     - Built in ``build/v2.1-160/REVISION``
+
+Releases before 2.1.1-160 have one Liberty view per corner,
+``fleurance_CORNER.lib``, of the functional mode alone.
 
 Liberty models
 ~~~~~~~~~~~~~~
 
-Each Liberty view is written from the routed layout with its own corner alone
-loaded, so that no view takes another corner's delays. The corners are slow
-(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, −40 C, with the
-macros' −55 C view, the kit's nearest). The parasitics are the sign-off's
-extraction scaled to the corner, 12% more capacitance at the slow corner and
-12% less at the fast one.
+Each Liberty view of release 2.1.1-160 is written from the routed layout
+with its own corner alone loaded, so that no view takes another corner's
+delays, and from its mode's constraints without the port drivers, since a
+driver on the clock ports would be counted into every arc on top of your own.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, −40 C, with the macros' −55 C view, the kit's nearest). The
+parasitics are the sign-off's extraction scaled to the corner, 12% more
+capacitance at the slow corner and 12% less at the fast one.
 
-The views model the functional mode only. Scan shift is not in them, so the
-chip's timing of the scan ports in shift rests on the block's own sign-off,
-which times the shift mode at every corner with the 8.0 ns port budgets. The
-views were compared only with views rebuilt from the same layout. They were
-not compared with flat timing of the block inside a chip, which has not been
-run.
+The views carry the block's 5% on-chip variation: late arcs and checks are
+derated by 1.05 and early ones by 0.95. Derate your own cells and wires as
+usual, but give the block's instance no cell-delay or cell-check derate of
+its own (for example ``set_timing_derate -early 1.0 -cell_delay`` and
+``-late 1.0 -cell_delay`` on the instance after your global derates), or the
+block is derated twice, about 0.15 ns on a clock-to-output arc at the slow
+corner.
+
+The resets are bounded by maximum delays in both modes (3.125 ns in the
+functional mode, 12.0 ns in shift) and ``scan_in`` in the functional mode
+(6.25 ns), each ignoring clock latency. Their checks in the views hold the
+delay and setup inside the block, with no clock latency subtracted, so time
+these ports under the same bounds (``set_max_delay ... -ignore_clock_latency``
+from the driving register to the block's pin). Timed as ordinary synchronous
+inputs instead, they read pessimistic by about the clock's insertion delay.
+The views give ``scan_en`` and ``test_mode`` no arcs, since each mode holds
+them, and ``scan_out`` has arcs in the shift views only.
+
+The views are compared with flat timing by ``make view-compare
+REVISION=...``. A harness of kit cells puts a launch register in front of
+every input port, driven through ``sg13g2_buf_4``, and a capture register
+behind every output port, loaded with 20 fF, and a second context drives each
+input through ``sg13g2_buf_1`` and loads each output with 60 fF. The clock
+reaches the block's clock ports at time zero with a 0.15 ns transition in
+both runs, and the harness registers at the block's mean register arrival,
+measured in the flat run. Case values, the port exceptions, uncertainties and
+derates come from the block's own constraints. The harness is timed with the
+block as its Liberty views, then flat with the final netlist and its
+extraction, every scene of a mode and corner in one session. A port at which
+a view's slack exceeds the flat slack by more than 10 ps is a miss, and one
+that reads more than 50 ps below it is listed here; release 2.1.1-160 has
+neither (see `Release 2.1.1-160`_).
+
+The views of the earlier releases were written by the same script, with the
+functional constraints alone and without the two corrections above. Compared
+once with flat timing (run r29), release 1.0's and release 2.1-160's views
+read the clock-to-output arcs without the derates, up to 0.17 ns (2.1-160)
+and 0.16 ns (1.0) optimistic at the slow corner in setup and hold, and the
+reset and functional ``scan_in`` checks with the clock's insertion
+subtracted, up to 1.73 ns (2.1-160) and 3.01 ns (1.0) optimistic when timed
+under the block's maximum delays. A chip that uses those views should keep
+that much margin at the block's outputs, or derate the block's instance by
+5% as its own cells, and time the resets as synchronous inputs. The views of
+releases 1.1, 2.0 and 2.0-160 come from the same script and were not
+compared; expect the same two faults in them.
 
 Shrink revision
 ---------------

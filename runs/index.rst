@@ -113,12 +113,12 @@ fill. The record of each run gives the reports and the change that followed.
      - 3ed36ef to a69ec86
      - both
      - full rule deck on the final GDS, three layouts
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 0
-     - 
+     -
    * - `r08 <r08_closing_attempt.rst>`_
      - 71a96d0
      - both
@@ -351,3 +351,25 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 973,863, 975,264
+   * - `r28 <r28_views.rst>`_
+     - a0f2c5c
+     - both, release 2.1.1-160
+     - views of both modes written from release 2.1-160's layouts and
+       compared with flat timing: 10,512 pairs a revision within 3 ps
+     - +0.112, +0.029
+     - 0
+     - +0.070, +0.058
+     - 0
+     - 0
+     - 973,863, 975,264
+   * - `r29 <r29_committed_views.rst>`_
+     - a0f2c5c
+     - both, releases 1.0 and 2.1-160
+     - committed functional views against flat timing, a record: outputs up
+       to 0.17 ns and bounded inputs up to 3.01 ns optimistic
+     -
+     -
+     -
+     -
+     -
+     -
