@@ -1,6 +1,61 @@
 Fleurance-DCA release notes
 ===========================
 
+Release 2.1.1-160, hand-off views of both modes
+-----------------------------------------------
+
+Release 2.1.1-160 hands off release 2.1-160's layouts, byte for byte, with
+Liberty views of the functional mode and of scan shift at each corner,
+compared with flat timing of the block at every port. RTL, constraints, the
+flow up to GDS, function, ID (0x0002_0020), power and every other view are
+release 2.1-160's. Run r28 compared the views with flat timing on both
+revisions, and release run r30, ``make signoff`` with the release bars on a
+fresh clone of commit b958236, signed off both revisions (SIGNOFF PASS, 33
+passed each), passed the own checks, the pin comparison, the memory test
+power runs, the views' comparison, the memory test from an unknown state on
+both final netlists and the period check, and rebuilt releases 1.0, 1.1,
+2.0, 2.0-160 and 2.1-160 byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+- Six Liberty views per revision, ``fleurance_MODE_CORNER.lib`` for the
+  functional mode and scan shift at slow, typical and fast, in
+  ``handoff/2.1.1-160/REVISION`` beside the LEF and pin list (equal to
+  release 2.1-160's apart from their title lines).
+- The views' clock-to-output arcs carry the block's 5% derates, which the
+  model writer had left out (release 2.1-160's views read up to 0.17 ns
+  optimistic there), and the checks of the resets and of the functional
+  ``scan_in`` hold the block's maximum delays without the clock's
+  insertion.
+- ``make view-compare REVISION=...`` times a harness of kit cells with the
+  block as its views and flat, in two driver and load contexts: on both
+  revisions all 10,512 pairs of port and check agree within 3 ps.
+- The integration notes give one clock latency rule for every release;
+  the release 2.1-160 section had given the chip's share from the largest
+  insertion (0.92 and 1.13 ns) instead of the mean arrival (1.09 and
+  1.27 ns).
+- The memory test now also runs four-state on both final netlists from an
+  unknown state (``make mbist-xcheck-final``), and every release's design
+  description is compared with its constraints' clock periods (``make
+  period-check``).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 2.1-160 stand, apart from the four-state simulation of the
+memory test, which now runs. In addition:
+
+- The views do not scale the clock tree's own figures
+  (``min_clock_tree_path``, ``max_clock_tree_path``); the mean arrivals in
+  the integration notes are the ones to balance to.
+- The views of releases 1.0 to 2.1-160 keep the two faults that the
+  comparison found in release 1.0's and release 2.1-160's (run r29); those
+  of releases 1.1, 2.0 and 2.0-160 were not compared.
+- The comparison's flat run takes the block's own constraints for its
+  ports, but not the block's internal exception on ``A_BIST_EN``, which no
+  port reaches.
+
 Release 2.1-160, power recovery of the 160 MHz grade
 ----------------------------------------------------
 
@@ -101,7 +156,7 @@ Those of release 2.0-160 stand, apart from its setup margin. In addition:
   and the skid entries' gate enable, which comes from ``chip_ready``, keeps
   0.061 ns on the flow's own timing.
 - The memory test's four-state gate simulation was not repeated after the
-  stage gate was removed.
+  stage gate was removed (release 2.1.1-160 runs it).
 
 Release 2.0-160, the 160 MHz grade
 ----------------------------------

@@ -373,3 +373,15 @@ fill. The record of each run gives the reports and the change that followed.
      -
      -
      -
+   * - `r30 <r30_release.rst>`_
+     - b958236
+     - both, releases 1.0 to 2.1.1-160
+     - release run of release 2.1.1-160: SIGNOFF PASS on both revisions,
+       own checks, views against flat timing, memory test from an unknown
+       state, 1.0 to 2.1-160 rebuilt byte for byte
+     - +0.112, +0.029
+     - 0
+     - +0.070, +0.058
+     - 0
+     - 0
+     - 973,863, 975,264

@@ -85,9 +85,29 @@ that keeps A_DIN equal measured over the budget (see the power plan,
 doc/power_plan.rst). The kit's full rule deck found no marker on the final
 GDS of both revisions (run r26).
 
+Release 2.1.1-160 hands off release 2.1-160's layouts, byte for byte, with
+Liberty views of the functional mode and of scan shift at every corner,
+corrected where the model writer left the derates out of the
+clock-to-output arcs and subtracted the clock from the bounded ports'
+checks. Run r28 compared them with flat timing of the block in a harness of
+kit cells (`make view-compare`): on both revisions, in both modes, at every
+corner and with two drivers and loads, all 10,512 pairs of port and check
+agree within 3 ps. Run r29 compared the committed views of releases 1.0 and
+2.1-160 once and found both faults in them (up to 0.17 ns at the outputs).
+The release commit is b958236. Run r30, `make signoff` with the release bars
+on a fresh clone of it with nothing open, gave SIGNOFF PASS for
+fleurance-base-2.1.1-160 and fleurance-shrink-2.1.1-160 (33 passed each,
+levels not applicable), passed the own checks of both layouts, the pin
+comparison, the memory test power runs, the comparison of the views on both
+revisions, the memory test from an unknown state on both final netlists
+and the period check, and rebuilt releases 1.0, 1.1, 2.0, 2.0-160 and
+2.1-160 byte for byte. The integration notes now give one clock latency
+rule with every release's figures.
+
 The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
 are patches in `eco/`, release 2.0's in `release2/`, the 160 MHz grade's
-in `grade160/` and release 2.1-160's in `release21/`. The release notes
+in `grade160/` and release 2.1-160's in `release21/`; release 2.1.1-160's
+view and comparison scripts are in `release211/`. The release notes
 (doc/release_notes.rst) list what
 each release contains, its known limitations and what was not run. `runs/`
 keeps the record of every run that decided something.
@@ -217,17 +237,32 @@ gives each saving with its cause and cost:
 
 ![Release 2.1-160, base revision, routed](doc/layout_2.1-160_base.png)
 
+Release 2.1.1-160 keeps every figure of release 2.1-160 above, its layouts
+being the same files. Its views' comparison with flat timing comes from
+run r28 (commit a0f2c5c):
+
+| Target | Limit | Base 2.1.1-160 | Shrink 2.1.1-160 |
+|---|---|---|---|
+| Pairs of port and check timed by one run alone | none, unless listed with a reason | none (10,512 compared) | none (10,512 compared) |
+| View slack above flat slack, any port, mode, corner and context | 10 ps at most, or listed | +2.8 ps | +1.7 ps |
+| View slack below flat slack | listed in the integration notes beyond 50 ps | −3.0 ps at most, none listed | −2.3 ps at most, none listed |
+| Memory test from an unknown state, final netlist beside the RTL | equal cycles and results, nothing unknown | 51,244 cycles, pass, fault found (6 of 6 runs) | same (6 of 6) |
+
 ## Hand-off views
 
 Each revision's LEF abstract, Liberty views and pin list are committed under
-`handoff/REVISION` for release 1.0, `handoff/1.1/REVISION`,
-`handoff/2.0/REVISION`, `handoff/2.0-160/REVISION` and
-`handoff/2.1-160/REVISION` for the later ones,
-and the sign-off's rebuilt check holds them equal to the ones that the
-layout builds. The table's paths are release 1.0's; a later release's
-views are built under `build/vRELEASE/REVISION` by the same targets with
-`RELEASE=...` (release 2.1-160 is the default). The other views are built only. Fleurance-DCA
-integration notes (doc/integration.rst) describe how to use them.
+`handoff/REVISION` for release 1.0, and `handoff/RELEASE/REVISION` for the
+later ones (1.1, 2.0, 2.0-160, 2.1-160 and 2.1.1-160), and the sign-off's
+rebuilt check holds them equal to the ones that the layout builds. Release
+2.1.1-160 has six Liberty views a revision, `fleurance_MODE_CORNER.lib` for
+the functional mode (`func`) and scan shift (`shift`); the earlier ones have
+one functional view per corner. The table's paths are release 1.0's; a later
+release's views are built under `build/vRELEASE/REVISION` by the same
+targets with `RELEASE=...` (release 2.1.1-160, the default, builds its
+Liberty views under `build/v2.1.1-160/REVISION` and takes the rest from
+release 2.1-160's layouts in `build/v2.1-160/REVISION`). The other views
+are built only. Fleurance-DCA integration notes (doc/integration.rst)
+describe how to use them.
 
 | View | Committed | Built | Make target |
 |---|---|---|---|
@@ -247,21 +282,26 @@ integration notes (doc/integration.rst) describe how to use them.
   (`make sram-map`), with no device-level comparison of the two. The bench
   plants one fault at a time in a macro, so linked faults and couplings
   between bits of one word are not modelled (see the release notes).
-- The Liberty views model the functional mode only, and have not been compared
-  with flat timing of the block inside a chip.
+- Release 2.1.1-160's views model both modes and agree with flat timing
+  (run r28). The views of releases 1.0 to 2.1-160 model the functional mode
+  only; those of 1.0 and 2.1-160 read the outputs up to 0.17 ns optimistic
+  and the bounded ports' checks without the block's maximum delays (run
+  r29), and those of 1.1, 2.0 and 2.0-160 were not compared.
 - The IR analysis assumes the chip's TopMetal2 grid given in the integration
   notes (straps every 150 um on each rail).
 - LANES = 16 is simulated at RTL only (see below), not laid out or signed off.
 - Release 2.1-160's bank data register holds on reads, where release
   2.0-160's loaded the writer's next word: A_DIN differs on reads, which the
   macro ignores, and `make unit-bank-strict` fails on it (a listed miss).
-  The shrink's setup margin is +0.029 ns. Its four-state gate simulation of
-  the memory test was not run.
+  The shrink's setup margin is +0.029 ns. The four-state gate simulation of
+  the memory test runs on both final netlists in release 2.1.1-160's
+  sign-off (`make mbist-xcheck-final`).
 - The 160 MHz grade closes with small setup margins (+0.049 ns base,
   +0.113 ns shrink), and macro 9 of both revisions leads its read-data
   registers by less than the clock tree stage's 0.5 ns aim (see the release
   notes). The grade's period is typed in its design description and reset
-  bench, and no check compares them with the constraints.
+  bench; `make period-check` compares them with the constraints of every
+  release.
 - The sign-off's levels check has nothing to judge (the block is flat). In
   release 1.0 its frozen and fault checks are N/A too; release 1.1 has a
   frozen table and plants the release 1.0 RTL as a fault, and release 2.0
@@ -275,9 +315,9 @@ integration notes (doc/integration.rst) describe how to use them.
 
 ## Using the repository
 
-Every target builds release 2.1-160, the 160 MHz grade with its power
-recovered, unless `RELEASE=1.0`, `RELEASE=1.1`, `RELEASE=2.0` or
-`RELEASE=2.0-160` is given. The sources of each
+Every target builds release 2.1.1-160, release 2.1-160's layouts with views
+of both modes, unless `RELEASE=1.0`, `RELEASE=1.1`, `RELEASE=2.0`,
+`RELEASE=2.0-160` or `RELEASE=2.1-160` is given. The sources of each
 release are kept in this checkout:
 
 | Release | Sources | Built under |
@@ -287,21 +327,25 @@ release are kept in this checkout:
 | 2.0 | Release 1.1's, with the patches and new files of `release2/` applied to a copy | `build/v2.0/` |
 | 2.0-160 | Release 2.0's, with the constraint and flow patches of `grade160/` applied to a copy | `build/v2.0-160/` |
 | 2.1-160 | Release 2.0-160's, with the RTL and flow patches of `release21/` applied to a copy | `build/v2.1-160/` |
+| 2.1.1-160 | Release 2.1-160's, unchanged; the view and comparison scripts of `release211/` | `build/v2.1-160/`, views and comparison in `build/v2.1.1-160/` |
 
-The sources of releases 1.0, 1.1, 2.0 and 2.0-160 are not changed by later
-commits, so each release rebuilds byte for byte from this checkout, and
-`make releases-rebuilt` compares their routed DEFs and GDS with the
-checksums of their release runs in `release21/releases.sha256`
-(`grade160/releases.sha256` and `release2/releases.sha256` for the earlier
+The sources of releases 1.0, 1.1, 2.0, 2.0-160 and 2.1-160 are not changed
+by later commits, so each release rebuilds byte for byte from this checkout,
+and `make releases-rebuilt` compares their routed DEFs and GDS with the
+checksums of their release runs in `release211/releases.sha256`
+(`release21/`, `grade160/` and `release2/releases.sha256` for the earlier
 release runs).
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on the RTL
-of releases 1.0, 1.1, 2.0, 2.0-160 and 2.1-160 (the last two at 6.25 ns),
+of releases 1.0, 1.1, 2.0, 2.0-160, 2.1-160 and 2.1.1-160 (the last three
+at 6.25 ns),
 the testbenches of releases 1.0, 2.0, 2.0-160 and 2.1-160 at 16 lanes,
 release 2.1-160's unit benches of the bank and the drain, its clock gates'
-duty at the workload and its unit equivalence proofs, and for release
-2.1-160 synthesis, the layout of the base revision
+duty at the workload and its unit equivalence proofs, the clock periods of
+every release against its constraints, the memory test from an unknown
+state on the RTL, and for release 2.1-160 synthesis, the layout of the base
+revision
 through placement, equivalence of the placed netlist with the RTL, the
 early sign-off of the placed layout, the floorplan and scan check, the
 four-state reset check and the scan shift simulation. It also checks the
@@ -309,14 +353,16 @@ slot-buffer macro's map, read from the kit's netlist and layout, against
 the memory test's checkerboard. It ends with a line `N passed, N failed`
 and takes a few minutes.
 
-`make signoff` builds both revisions of release 2.1-160 from a clean
-checkout to GDS and the hand-off views, runs the sign-off command on each,
-runs the project's own checks of the routed layouts and compares the pins of
-the two revisions. It then runs the power and IR checks with the memory test
-as the workload on both revisions, and rebuilds the routed DEFs and GDS of
-releases 1.0, 1.1, 2.0 and 2.0-160 and compares their checksums. `make
-signoff RELEASE=2.0-160`, `RELEASE=2.0`, `RELEASE=1.1` and `RELEASE=1.0`
-build and judge an earlier release; release 1.1's
+`make signoff` builds both revisions of release 2.1.1-160 (release
+2.1-160's layouts) from a clean checkout to GDS and the hand-off views, runs
+the sign-off command on each, runs the project's own checks of the routed
+layouts and compares the pins of the two revisions. It then runs the power
+and IR checks with the memory test as the workload, the comparison of the
+views with flat timing and the memory test from an unknown state on both
+revisions, the period check, and rebuilds the routed DEFs and GDS of
+releases 1.0, 1.1, 2.0, 2.0-160 and 2.1-160 and compares their checksums.
+`make signoff RELEASE=2.1-160`, `RELEASE=2.0-160`, `RELEASE=2.0`,
+`RELEASE=1.1` and `RELEASE=1.0` build and judge an earlier release; release 1.1's
 ECO stages (`eco/rewire.tcl` and `eco/reroute.tcl`) start from the routed
 release 1.0 databases.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
@@ -330,8 +376,12 @@ start-up without it (runs r14 and r15).
 |---|---|
 | `make synth` | Netlist at `build/v2.1-160/synth/fleurance.v` |
 | `make layout REVISION=base` | Stages through placement in `build/v2.1-160/base/`, and the scan netlist |
-| `make views REVISION=base` | Routed layout, GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin list in `build/v2.1-160/base/views/` |
-| `make handoff REVISION=base` | LEF, Liberty per corner and pin list with their titles in `build/v2.1-160/base/handoff/` |
+| `make views REVISION=base` | Routed layout, GDS, LEF, release 2.1-160's Liberty per corner, netlist, SPEF, SDC and pin list in `build/v2.1-160/base/views/`, and release 2.1.1-160's Liberty per mode and corner in `build/v2.1.1-160/base/views/` |
+| `make handoff REVISION=base` | LEF, Liberty per mode and corner and pin list with their titles in `build/v2.1.1-160/base/handoff/` |
+| `make view-compare REVISION=base` | The views against flat timing in a harness, both modes, every corner, two contexts; report in `build/v2.1.1-160/base/compare/` |
+| `make committed-view-compare COMMITTED_RELEASE=1.0 REVISION=base` | An earlier release's committed functional views against its flat timing, as a record |
+| `make mbist-xcheck-final REVISION=base` | The memory test from an unknown state on the final netlist beside the RTL, clean and with a planted fault |
+| `make period-check` | Every release's design description against its constraints' clock periods and its benches' |
 | `make path-report REVISION=base` | Worst paths and the worst endpoint of each class, both modes at every corner, in `build/v2.1-160/base/reports/` |
 | `make RELEASE=2.0 broadcast-picture REVISION=base` | Picture of release 2.0's memory test broadcast nets in `doc/broadcast_base.png` |
 | `make mbist-power REVISION=base` | Power and IR with the memory test as the workload |
@@ -340,12 +390,12 @@ start-up without it (runs r14 and r15).
 | `make units` | Release 2.1-160's bank (with the writer) and drain beside release 2.0-160's; `make unit-bank-strict` also compares A_DIN on reads and fails |
 | `make gate-duty` | Each new clock gate's share of clock edges at the workload, and the flip-flops behind it |
 | `make equiv-units` | The units gated on their own load conditions, proved equal to release 2.0-160's |
-| `make signoff` | Both revisions of release 2.1-160, sign-off and own checks, and the checksums of releases 1.0, 1.1, 2.0 and 2.0-160 |
-| `make signoff RELEASE=2.0-160`, `2.0`, `1.1`, `1.0` | Both revisions of an earlier release, sign-off and own checks |
+| `make signoff` | Both revisions of release 2.1.1-160, sign-off and own checks, and the checksums of releases 1.0 to 2.1-160 |
+| `make signoff RELEASE=2.1-160`, `2.0-160`, `2.0`, `1.1`, `1.0` | Both revisions of an earlier release, sign-off and own checks |
 | `make RELEASE=1.0 views REVISION=base` | Release 1.0's layout and views in `build/base/` |
 | `make RELEASE=1.1 views REVISION=base` | The release 1.1 ECO and its views in `build/v1.1/base/` |
 | `make RELEASE=1.1 eco-paths REVISION=base` | Worst paths through the rewired spare gates |
-| `make signoff-function-1.0`, `-1.1`, `-2.0`, `-2.0-160`, `-2.1-160` | Function checks of each release's RTL, the last two at 6.25 ns |
+| `make signoff-function-1.0`, `-1.1`, `-2.0`, `-2.0-160`, `-2.1-160`, `-2.1.1-160` | Function checks of each release's RTL, the last three at 6.25 ns |
 | `make bench-lanes16` | The release 1.0 testbench with the top at 16 lanes |
 | `make bench-lanes16-2.0` | The release 2.0 testbench with the top at 16 lanes, the memory test included |
 | `make bench-lanes16-2.0-160`, `-2.1-160` | The same at the 160 MHz grade's 6.25 ns |
