@@ -10,10 +10,10 @@ BEGIN_LIBRARY = 0x01
 BEGIN_STRUCTURE = 0x05
 
 
-# Hash a GDS with its dates blanked
+# A GDS with its dates blanked
 # The stream writer stamps the library and every cell with the time of
 # writing, so two streams of one layout differ only there.
-def gds_digest(path):
+def gds_blanked(path):
     data = bytearray(path.read_bytes())
     offset = 0
     while offset + 4 <= len(data):
@@ -25,7 +25,11 @@ def gds_digest(path):
         offset += length
     if offset != len(data):
         raise ValueError(f"{path}: stream ends inside a record")
-    return hashlib.sha256(data).hexdigest()
+    return bytes(data)
+
+
+def gds_digest(path):
+    return hashlib.sha256(gds_blanked(path)).hexdigest()
 
 
 def digest(path):
