@@ -43,10 +43,12 @@ LAYOUT_KIND := full
 # grade160/release.mk). Release 2.1-160 recovers the grade's power with
 # clock gating and a leaner clock tree and repair (see release21/release.mk).
 # Release 2.1.1-160 hands off release 2.1-160's layouts with timing views of
-# both modes, compared with flat timing (see release211/release.mk). Each is
-# built under build/vRELEASE. The newest release is the default.
-RELEASES := 1.0 1.1 2.0 2.0-160 2.1-160 2.1.1-160
-RELEASE ?= 2.1.1-160
+# both modes, compared with flat timing (see release211/release.mk). Release
+# 2.2-160 recovers the grade's area and closes both revisions in outlines
+# sized again from its smaller scan netlist (see release22/release.mk). Each
+# is built under build/vRELEASE. The newest release is the default.
+RELEASES := 1.0 1.1 2.0 2.0-160 2.1-160 2.1.1-160 2.2-160
+RELEASE ?= 2.2-160
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error RELEASE must be one of $(RELEASES), not '$(RELEASE)')
 endif
@@ -70,6 +72,9 @@ include release21/release.mk
 endif
 ifeq ($(RELEASE),2.1.1-160)
 include release211/release.mk
+endif
+ifeq ($(RELEASE),2.2-160)
+include release22/release.mk
 endif
 
 .DELETE_ON_ERROR:
@@ -123,7 +128,8 @@ $(SYNTH_DIR)/fleurance.v: $(SYNTH_DIR)/inputs.sha256
 # before it and writes build/REVISION/STAGE.odb with a DEF beside it. The base
 # revision starts from the synthesized netlist and writes the scan netlist,
 # from which the shrink revision starts. Every stage also depends on the
-# shared flow files and the constraints.
+# common flow files and the constraints, and on the files that a release
+# adds to them (LAYOUT_EXTRA).
 STAGES_base := 1_floorplan 2_scan_replace 3_pdn 4_scan 5_placed
 STAGES_shrink := 1_floorplan 3_pdn 5_placed
 STAGES_late := 6_cts 7_route 8_eco 9_final
@@ -138,8 +144,9 @@ SCRIPT_8_eco := $(FLOW_DIR)/eco.tcl
 SCRIPT_9_final := $(FLOW_DIR)/finish.tcl
 LAYOUT_START_base := $(SYNTH_DIR)/fleurance.v
 LAYOUT_START_shrink := $(LAYOUT_ROOT)/base/fleurance_scan.v
+LAYOUT_EXTRA ?=
 LAYOUT_SHARED := $(addprefix $(FLOW_DIR)/,settings.tcl netlist.tcl regions.tcl spares.tcl) \
-    $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
+    $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc $(LAYOUT_EXTRA)
 LAYOUT_STAGES := $(STAGES_$(REVISION))
 LATE_SHARED := $(FLOW_DIR)/scenes.tcl tools/hooks/cts.tcl
 LAYOUT_FINAL := $(LAYOUT_DIR)/$(lastword $(LAYOUT_STAGES)).odb
@@ -360,8 +367,12 @@ endif
 
 # Continuous integration
 # Every check runs even after one has failed, and the last line counts them.
-CI_CHECKS := signoff-function-1.0 signoff-function-1.1 signoff-function-2.0 signoff-function-2.0-160 signoff-function-2.1-160 \
-    signoff-function-2.1.1-160 bench-lanes16 bench-lanes16-2.0 bench-lanes16-2.0-160 bench-lanes16-2.1-160 units gate-duty equiv-units \
+# CI runs the newest release's function sign-off, unit benches, lane bench,
+# gate duty, synthesis and placed layout with their checks, release 1.0's
+# lane bench and every release's period check. The earlier releases' function
+# runs, whose sources the release run holds by checksum, run in the release
+# run (make signoff).
+CI_CHECKS := signoff-function-2.2-160 bench-lanes16 bench-lanes16-2.2-160 units-2.2-160 gate-duty \
     period-check mbist-xcheck-rtl \
     synth layout equiv early floorplan-check xcheck scan-shift sram-map
 

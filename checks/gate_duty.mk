@@ -1,9 +1,9 @@
 # Clock gate duty at the workload
 
-GATE_DUTY_RELEASE := 2.1-160
+GATE_DUTY_RELEASE ?= 2.1-160
 GATE_DUTY_BUILD := build/v$(GATE_DUTY_RELEASE)
 GATE_DUTY_DIR ?= $(GATE_DUTY_BUILD)/gate-duty
-GATE_DUTY_DESIGN := release21/design.json
+GATE_DUTY_DESIGN ?= release21/design.json
 GATE_DUTY_TABLE ?= checks/gate_duty.txt
 GATE_DUTY_NETLIST ?= $(GATE_DUTY_BUILD)/synth/fleurance.v
 

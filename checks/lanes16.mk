@@ -13,8 +13,9 @@ LANES16_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 LANES16_DESIGN_2.0 := release2/design.json
 LANES16_DESIGN_2.0-160 := grade160/design.json
 LANES16_DESIGN_2.1-160 := release21/design.json
+LANES16_DESIGN_2.2-160 := release22/design.json
 
-.PHONY: bench-lanes16 bench-lanes16-2.0 bench-lanes16-2.0-160 bench-lanes16-2.1-160
+.PHONY: bench-lanes16 bench-lanes16-2.0 bench-lanes16-2.0-160 bench-lanes16-2.1-160 bench-lanes16-2.2-160
 
 # Run the bench with the top at 16 lanes
 # The configuration sets the instance's LANES, so the bench and the RTL are
@@ -23,9 +24,9 @@ bench-lanes16:
 	SIM_RUN='$(SIM_RUN)' python3 checks/bench_lanes16.py --work $(LANES16_DIR) --config $(LANES16_CONFIG) \
 	    $(addprefix --library ,$(KIT_MODELS))
 
-# The same for release 2.0, its grade and release 2.1-160, with the memory test and its
+# The same for release 2.0, its grade and releases 2.1-160 and 2.2-160, with the memory test and its
 # planted faults, at the clock of the release's design description
-bench-lanes16-2.0 bench-lanes16-2.0-160 bench-lanes16-2.1-160: bench-lanes16-%:
+bench-lanes16-2.0 bench-lanes16-2.0-160 bench-lanes16-2.1-160 bench-lanes16-2.2-160: bench-lanes16-%:
 	$(MAKE) --no-print-directory RELEASE=$* release-sources
 	SIM_RUN='$(SIM_RUN)' python3 checks/bench_lanes16.py --work $(LANES16_DIR)-$* --config $(LANES16_CONFIG) \
 	    --design $(LANES16_DESIGN_$*) --run 'registers=+test=registers' --run 'mbist=+test=mbist +sram_faults' \

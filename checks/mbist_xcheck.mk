@@ -9,6 +9,7 @@ MBIST_XCHECK_DESIGN_2.0 := release2/design.json
 MBIST_XCHECK_DESIGN_2.0-160 := grade160/design.json
 MBIST_XCHECK_DESIGN_2.1-160 := release21/design.json
 MBIST_XCHECK_DESIGN_2.1.1-160 := release21/design.json
+MBIST_XCHECK_DESIGN_2.2-160 := release22/design.json
 MBIST_XCHECK_DESIGN ?= $(MBIST_XCHECK_DESIGN_$(RELEASE))
 MBIST_XCHECK_OPTIONS = --design '$(MBIST_XCHECK_DESIGN)' --model $(MBIST_XCHECK_MODEL)
 

@@ -1,0 +1,317 @@
+# Release 2.2-160: area recovery of the 160 MHz grade
+
+# Folders and sources
+# The release's sources are those of release 2.1-160, as make
+# RELEASE=2.1-160 release-sources applies them under build/v2.1-160, with the
+# changes of release22/ applied to a copy in the release's own folder. Every
+# rule and variable of this file aims at that folder, so that each figure of
+# the release is measured on its own netlist and layouts.
+R21_DIR := build/v2.1-160
+R22_DIR := build/v2.2-160
+export BUILD_DIR := $(R22_DIR)
+R22_TREES := rtl model tb flow constraints checks
+R22_PATCHES := $(sort $(wildcard release22/*.patch))
+R22_NEW := $(sort $(wildcard release22/flow/*.tcl))
+
+R22_COPIES := $(addprefix $(R22_DIR)/,$(sort \
+    $(wildcard rtl/*.v model/*.sv tb/*.sv flow/*.tcl flow/*.py constraints/*.sdc checks/*.tcl checks/*.py checks/*.sh checks/*.sv) \
+    $(patsubst release2/%,%,$(wildcard release2/rtl/*.v release2/model/*.sv release2/tb/*.sv)) \
+    $(patsubst grade160/%,%,$(wildcard grade160/rtl/*.v grade160/flow/*.tcl)) \
+    $(patsubst release21/%,%,$(wildcard release21/rtl/*.v release21/flow/*.tcl release21/checks/*.py release21/checks/*.sv)) \
+    $(patsubst release22/%,%,$(R22_NEW))))
+
+RTL := $(filter $(R22_DIR)/rtl/%.v,$(R22_COPIES))
+FLOW_DIR := $(R22_DIR)/flow
+CONSTRAINTS_DIR := $(R22_DIR)/constraints
+CHECKS_SRC := $(R22_DIR)/checks
+CHECKS_DIR := $(R22_DIR)/checks-work
+SYNTH_DIR := $(R22_DIR)/synth
+LAYOUT_ROOT := $(R22_DIR)
+LAYOUT_DIR := $(R22_DIR)/$(REVISION)
+SIGNOFF_CONFIG := signoff/fleurance-2.2-160.toml
+PICTURE_PREFIX := doc/layout_2.2-160_
+
+# Own checks' names
+EQUIV_FINAL := final-$(REVISION)-2.2-160
+EQUIV_VIA := $(R22_DIR)/base/fleurance_scan.v
+
+# Apply the changes to a copy of release 2.1-160's sources
+# Release 2.1-160's copy is brought up to date first; its stamp then stands
+# for all of its inputs.
+release-sources: $(R22_DIR)/sources.applied
+
+$(R22_DIR)/sources.sha256: $(R22_PATCHES) $(R22_NEW) FORCE
+	@$(MAKE) --no-print-directory RELEASE=2.1-160 release-sources
+	$(call content_stamp,$(R21_DIR)/sources.sha256 $(R22_PATCHES) $(R22_NEW),RELEASE=2.2-160)
+
+$(R22_DIR)/sources.applied: $(R22_DIR)/sources.sha256
+	@rm -rf $(addprefix $(R22_DIR)/,$(R22_TREES))
+	@for tree in $(R22_TREES); do cp -r $(R21_DIR)/$$tree $(R22_DIR)/$$tree || exit 1; done
+	@for patch in $(R22_PATCHES); do \
+	    echo "release 2.2-160: applying $$patch"; \
+	    patch -s -p1 -d $(R22_DIR) < $$patch || exit 1; \
+	done
+	@for file in $(R22_NEW); do \
+	    target=$(R22_DIR)/$${file#release22/}; \
+	    mkdir -p $$(dirname $$target) && cp $$file $$target || exit 1; \
+	done
+	@touch $@
+
+$(R22_COPIES): $(R22_DIR)/sources.applied ;
+
+# Outline
+# The floorplan sizes both outlines from the scan netlist's area, estimated
+# from the synthesized netlist with the cells that scan adds, since the scan
+# netlist itself is written after the floorplan. The utilization check then
+# measures the real scan netlist: the base at 43 to 44%, the shrink at 48% or
+# less with no further row possible.
+OUTLINE_AREA := $(R22_DIR)/outline/cell_area.txt
+LAYOUT_EXTRA := $(OUTLINE_AREA)
+STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+MACRO_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+$(OUTLINE_AREA): $(SYNTH_DIR)/fleurance.v $(FLOW_DIR)/settings.tcl release22/checks/outline_size.py release22/checks/area_breakdown.py
+	@mkdir -p $(@D)
+	python3 release22/checks/outline_size.py $(SYNTH_DIR)/fleurance.v --settings $(FLOW_DIR)/settings.tcl \
+	    --lef $(STDCELL_LEF) $(MACRO_LEF) --out $@
+
+# Routed layout of a revision
+# The build's own names for these are set after this file is read, so the
+# rules below name the files themselves.
+R22_ROUTED = $(R22_DIR)/$(REVISION)/9_final.odb
+R22_GDS = $(R22_DIR)/$(REVISION)/fleurance.gds
+
+# Hand-off views
+# The views' titles name the release. Besides LEF, the six Liberty views and
+# the pin list, the release hands off the GDS, the final netlist, the nominal
+# extraction (the corners scale its capacitance) and both modes' constraints,
+# written by the hand-off script; the large ones go compressed.
+R22_CORNERS := slow typical fast
+R22_MODES := func shift
+R22_VIEWS = $(R22_DIR)/$(REVISION)/views
+R22_LIBS := $(foreach mode,$(R22_MODES),$(foreach corner,$(R22_CORNERS),fleurance_$(mode)_$(corner).lib))
+R22_FILES := fleurance.gds.gz fleurance.v.gz fleurance.spef.gz fleurance_func.sdc fleurance_shift.sdc
+HANDOFF_DIR := handoff/2.2-160/$(REVISION)
+HANDOFF_VIEWS := fleurance.lef $(R22_LIBS) fleurance_pins.txt $(R22_FILES)
+HANDOFF_BUILT := $(R22_DIR)/$(REVISION)/handoff
+HANDOFF_RETITLE = @case $@ in *.gz) ;; *) sed -i '1s/$(REVISION) revision, /$(REVISION) revision, release 2.2-160, /; 1s/make handoff REVISION=/make handoff RELEASE=2.2-160 REVISION=/' $@ ;; esac
+
+# Timing view of one mode at one corner
+# The model is written with the corner alone loaded, then its clock-to-output
+# arcs take the constraints' derates and its checks their timed values, by
+# release 2.1.1-160's view scripts.
+$(R22_VIEWS)/fleurance_%.lib: $(R22_ROUTED) release211/flow/liberty.tcl release211/flow/liberty_fix.py \
+    $(FLOW_DIR)/scenes.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
+	@mkdir -p $(@D)
+	@echo "views: Liberty of $* for the $(REVISION) revision"
+	@set -- $(subst _, ,$*); MODE=$$1 CORNER=$$2 REVISION=$(REVISION) VIEWS_OUT=$(@D) FLOW_DIR=$(FLOW_DIR) \
+	    $(call PNR_LOGGED,$(@D)/liberty_$*.log,release211/flow/liberty.tcl) > /dev/null 2>&1 \
+	    || { tail -20 $(@D)/liberty_$*.log >&2; echo "views: Liberty $* failed" >&2; exit 1; }
+	python3 release211/flow/liberty_fix.py $(@D)/fleurance_$*.model.lib --points $(@D)/fleurance_$*.points \
+	    --sdc $(@D)/fleurance_$*.sdc --out $@
+
+$(HANDOFF_BUILT)/fleurance_%.lib: $(R22_VIEWS)/fleurance_%.lib $(FLOW_DIR)/handoff.tcl
+	@mkdir -p $(@D)
+	@tclsh $(FLOW_DIR)/handoff.tcl $(REVISION) $< $@
+	$(HANDOFF_RETITLE)
+
+# Layout files for the chip
+$(HANDOFF_BUILT)/fleurance.gds.gz: $(R22_GDS) release22/checks/handoff_files.py
+	@mkdir -p $(@D)
+	python3 release22/checks/handoff_files.py --revision $(REVISION) --release 2.2-160 $< $@
+
+$(HANDOFF_BUILT)/fleurance.v.gz $(HANDOFF_BUILT)/fleurance_func.sdc $(HANDOFF_BUILT)/fleurance_shift.sdc: \
+    $(HANDOFF_BUILT)/%: $(R22_ROUTED) release22/checks/handoff_files.py
+	@mkdir -p $(@D)
+	python3 release22/checks/handoff_files.py --revision $(REVISION) --release 2.2-160 $(VIEWS)/$(patsubst %.gz,%,$*) $@
+
+$(HANDOFF_BUILT)/fleurance.spef.gz: $(R22_ROUTED) release22/checks/handoff_files.py
+	@mkdir -p $(@D)
+	python3 release22/checks/handoff_files.py --revision $(REVISION) --release 2.2-160 $(VIEWS)/fleurance_typical.spef $@
+
+views: $(addprefix $(R22_VIEWS)/,$(R22_LIBS))
+
+.SECONDARY: $(addprefix $(R22_VIEWS)/,$(R22_LIBS))
+
+# Comparison with flat timing
+# Release 2.1.1-160's harness and scripts time the block twice, as its views
+# and flat with its final netlist and extraction.
+COMPARE_DIR = $(R22_DIR)/$(REVISION)/compare
+COMPARE_SCENES := $(foreach mode,$(R22_MODES),$(foreach corner,$(R22_CORNERS),$(mode)_$(corner)))
+COMPARE_ENV = COMPARE_DIR=$(COMPARE_DIR) COMPARE_LATENCY=$(COMPARE_DIR)/latency.txt FLOW_DIR=$(FLOW_DIR) REVISION=$(REVISION)
+
+$(COMPARE_DIR)/harness.v: $(R22_ROUTED) release211/compare/harness.py
+	@mkdir -p $(@D)
+	python3 release211/compare/harness.py $(VIEWS)/fleurance.v --clocks clk_core cfg_clk --held scan_en test_mode \
+	    --cfg-domain 's_axi_.*' rst_cfg_n --out $@ --pairs-out $(COMPARE_DIR)/pairs.txt
+
+$(COMPARE_DIR)/harness_%.spef: $(R22_ROUTED) $(COMPARE_DIR)/harness.v release211/compare/harness_spef.py
+	python3 release211/compare/harness_spef.py $(VIEWS)/fleurance_$*.spef --pairs $(COMPARE_DIR)/pairs.txt \
+	    --contexts strong weak --joined clk_core cfg_clk --held scan_en test_mode --out $@
+
+$(COMPARE_DIR)/flat.txt: $(COMPARE_DIR)/harness.v $(foreach corner,$(R22_CORNERS),$(COMPARE_DIR)/harness_$(corner).spef) \
+    release211/compare/compare.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
+	@echo "view compare: flat run of the $(REVISION) revision, log in $@.log"
+	@$(COMPARE_ENV) COMPARE_RUN=flat COMPARE_MODES="$(R22_MODES)" COMPARE_CORNERS="$(R22_CORNERS)" COMPARE_VIEWS=$(VIEWS) \
+	    COMPARE_OUT=$@ $(call PNR_LOGGED,$@.log,release211/compare/compare.tcl) > /dev/null 2>&1 \
+	    || { tail -20 $@.log >&2; echo "view compare: flat run failed" >&2; exit 1; }
+
+$(COMPARE_DIR)/view_%.txt: $(COMPARE_DIR)/flat.txt $(foreach corner,$(R22_CORNERS),$(R22_VIEWS)/fleurance_%_$(corner).lib)
+	@echo "view compare: $* views of the $(REVISION) revision, log in $@.log"
+	@$(COMPARE_ENV) COMPARE_RUN=view COMPARE_MODES=$* COMPARE_CORNERS="$(R22_CORNERS)" COMPARE_VIEWS=$(R22_VIEWS) \
+	    COMPARE_OUT=$@ $(call PNR_LOGGED,$@.log,release211/compare/compare.tcl) > /dev/null 2>&1 \
+	    || { tail -20 $@.log >&2; echo "view compare: $* view run failed" >&2; exit 1; }
+
+view-compare: $(COMPARE_DIR)/flat.txt $(foreach mode,$(R22_MODES),$(COMPARE_DIR)/view_$(mode).txt)
+	python3 release211/compare/compare.py --revision $(REVISION) --flat $(COMPARE_DIR)/flat.txt \
+	    --view $(foreach mode,$(R22_MODES),$(COMPARE_DIR)/view_$(mode).txt) --pairs $(COMPARE_DIR)/pairs.txt \
+	    --scenes $(COMPARE_SCENES) --lacks release211/compare/lacks.txt --misses release211/compare/misses.txt \
+	    --out $(COMPARE_DIR)/report.txt
+
+view-compare-%:
+	$(MAKE) --no-print-directory RELEASE=2.2-160 REVISION=$* view-compare
+
+# One view against flat timing
+# The comparison's fault rewrites the slow functional view and compares that
+# view alone, from the files that the fault names, without remaking them.
+view-compare-func-slow:
+	@mkdir -p $(COMPARE_DIR)/func_slow
+	python3 release211/compare/harness.py $(VIEWS)/fleurance.v --clocks clk_core cfg_clk --held scan_en test_mode \
+	    --cfg-domain 's_axi_.*' rst_cfg_n --out $(COMPARE_DIR)/func_slow/harness.v --pairs-out $(COMPARE_DIR)/func_slow/pairs.txt
+	python3 release211/compare/harness_spef.py $(VIEWS)/fleurance_slow.spef --pairs $(COMPARE_DIR)/func_slow/pairs.txt \
+	    --contexts strong weak --joined clk_core cfg_clk --held scan_en test_mode --out $(COMPARE_DIR)/func_slow/harness_slow.spef
+	@for run in flat view; do \
+	    views=$(VIEWS); [ $$run = view ] && views=$(R22_VIEWS); \
+	    COMPARE_DIR=$(COMPARE_DIR)/func_slow COMPARE_LATENCY=$(COMPARE_DIR)/func_slow/latency.txt FLOW_DIR=$(FLOW_DIR) \
+	    REVISION=$(REVISION) COMPARE_MODES=func COMPARE_CORNERS=slow COMPARE_RUN=$$run COMPARE_VIEWS=$$views \
+	    COMPARE_OUT=$(COMPARE_DIR)/func_slow/$$run.txt \
+	    $(call PNR_LOGGED,$(COMPARE_DIR)/func_slow/$$run.log,release211/compare/compare.tcl) > /dev/null 2>&1 \
+	    || { tail -20 $(COMPARE_DIR)/func_slow/$$run.log >&2; echo "view compare: $$run run failed" >&2; exit 1; }; \
+	done
+	python3 release211/compare/compare.py --revision $(REVISION) --flat $(COMPARE_DIR)/func_slow/flat.txt \
+	    --view $(COMPARE_DIR)/func_slow/view.txt --pairs $(COMPARE_DIR)/func_slow/pairs.txt --scenes func_slow \
+	    --lacks release211/compare/lacks.txt --misses release211/compare/misses.txt --out $(COMPARE_DIR)/func_slow/report.txt
+
+# Sign-off inputs
+# The frozen check compares the block's ports and pin order with release
+# 1.0's routed DEF.
+POWER_TOML = signoff/power-2.2-160-$(REVISION).toml
+
+signoff-run: $(SYNTH_DIR)/fleurance.v $(R22_DIR)/sources.applied build/$(REVISION)/9_final.def
+
+build/$(REVISION)/9_final.def: build/$(REVISION)/9_final.odb ;
+
+build/$(REVISION)/9_final.odb:
+	$(MAKE) --no-print-directory RELEASE=1.0 REVISION=$(REVISION) routed
+
+# Feed points of the IR analysis, from the release's own routed straps
+signoff/power-2.2-160-$(REVISION).toml: $(R22_DIR)/$(REVISION)/9_final.odb signoff/power_sources.py
+	python3 signoff/power_sources.py $(R22_DIR)/$(REVISION)/9_final.def $@
+
+# Power and IR with the memory test as the workload
+mbist-power: $(R22_DIR)/sources.applied signoff/power-2.2-160-$(REVISION).toml
+	signoff run signoff/fleurance-2.2-160-mbist.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) --only bench,placement,power,ir,goals \
+	    --out build/signoff/mbist-power-2.2-160-$(REVISION)
+
+mbist-power-%:
+	$(MAKE) --no-print-directory RELEASE=2.2-160 REVISION=$* mbist-power
+
+# Power with no cell in flight, a figure of the run record
+idle-power: $(R22_DIR)/sources.applied signoff/power-2.2-160-$(REVISION).toml
+	signoff run signoff/fleurance-2.2-160-idle.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) --only power \
+	    --out build/signoff/idle-power-2.2-160-$(REVISION)
+
+# Memory test from an unknown state on both final netlists
+mbist-xcheck-final-%:
+	$(MAKE) --no-print-directory RELEASE=2.2-160 REVISION=$* mbist-xcheck-final
+
+# Clock gate duty at the workload, on this release's netlist and table
+GATE_DUTY_RELEASE := 2.2-160
+GATE_DUTY_DESIGN := release22/design.json
+GATE_DUTY_TABLE := release22/gate_duty.txt
+
+# Routed standard-cell area against the scan netlist's fall
+# Against release 2.1-160 (run r26's figures), the routed area of a revision
+# must fall by at least 90% of the scan netlist's fall, so that cells that
+# synthesis drops and the layout's repair puts back count as no saving.
+ROUTED_AREA_REFERENCE := release22/area_reference.txt
+
+routed-area: $(R22_ROUTED)
+	python3 release22/checks/routed_area.py --revision $(REVISION) --reference $(ROUTED_AREA_REFERENCE) \
+	    --scan $(R22_DIR)/base/fleurance_scan.v --routed $(LAYOUT_DIR)/9_final.def \
+	    --lef $(STDCELL_LEF) $(MACRO_LEF)
+
+routed-area-%:
+	$(MAKE) --no-print-directory RELEASE=2.2-160 REVISION=$* routed-area
+
+# Area by unit and cell class, and setup slack by unit at placement
+# For the run records: the scan netlist with each unit's worst setup slack at
+# placement (slow corner, functional mode, ideal clocks), and the routed
+# layout, of this release or, with AREA_FOLDER=build/v2.1-160, of release
+# 2.1-160. Both use this release's scripts, whose constraints are release
+# 2.1-160's.
+AREA_FOLDER ?= $(R22_DIR)
+AREA_DIR = $(AREA_FOLDER)/$(REVISION)/area
+
+area-breakdown: $(R22_DIR)/sources.applied
+	@test -s $(AREA_FOLDER)/$(REVISION)/9_final.odb || { echo "area breakdown: no routed layout in $(AREA_FOLDER)/$(REVISION)"; exit 1; }
+	@mkdir -p $(AREA_DIR)
+	BUILD_DIR=$(AREA_FOLDER) REVISION=$(REVISION) SLACK_OUT=$(AREA_DIR)/placed_slack.txt \
+	    $(call PNR_LOGGED,$(AREA_DIR)/placed_slack.log,$(FLOW_DIR)/unit_slack.tcl) > /dev/null 2>&1 \
+	    || { tail -20 $(AREA_DIR)/placed_slack.log >&2; exit 1; }
+	python3 release22/checks/area_breakdown.py $(AREA_FOLDER)/base/fleurance_scan.v --lef $(STDCELL_LEF) $(MACRO_LEF) \
+	    --slack $(AREA_DIR)/placed_slack.txt --title "scan netlist of $(AREA_FOLDER), slack of the $(REVISION) revision at placement" \
+	    --csv $(AREA_DIR)/scan.csv | tee $(AREA_DIR)/scan.txt
+	python3 release22/checks/area_breakdown.py $(AREA_FOLDER)/$(REVISION)/views/fleurance.v --lef $(STDCELL_LEF) $(MACRO_LEF) \
+	    --title "routed $(REVISION) revision of $(AREA_FOLDER)" --csv $(AREA_DIR)/routed.csv | tee $(AREA_DIR)/routed.txt
+
+# Earlier releases, rebuilt
+# Each earlier release's routed DEF and GDS are built from this checkout and
+# compared with the checksums of its release run; release 2.1.1-160's
+# hand-off views, which come from release 2.1-160's layouts, are built again
+# and compared with the committed ones.
+EARLIER_RELEASES := 1.0 1.1 2.0 2.0-160 2.1-160
+RELEASE_SUMS := release22/releases.sha256
+release_folder = $(if $(filter 1.0,$(1)),build,build/v$(1))
+EARLIER_VIEWS = $(foreach release,$(EARLIER_RELEASES),$(foreach rev,base shrink,\
+    $(call release_folder,$(release))/$(rev)/9_final.def $(call release_folder,$(release))/$(rev)/fleurance.gds))
+
+releases-rebuilt:
+	@for release in $(EARLIER_RELEASES); do \
+	    folder=build/v$$release; [ $$release = 1.0 ] && folder=build; \
+	    for rev in base shrink; do \
+	        $(MAKE) --no-print-directory RELEASE=$$release REVISION=$$rev $$folder/$$rev/fleurance.gds || exit 1; \
+	    done; \
+	done
+	python3 checks/release_sums.py $(RELEASE_SUMS) $(EARLIER_VIEWS)
+	@for rev in base shrink; do \
+	    $(MAKE) --no-print-directory RELEASE=2.1.1-160 REVISION=$$rev handoff || exit 1; \
+	    for file in handoff/2.1.1-160/$$rev/*; do \
+	        cmp $$file build/v2.1.1-160/$$rev/handoff/$$(basename $$file) || exit 1; \
+	    done; \
+	    echo "releases-rebuilt: release 2.1.1-160's $$rev views equal the committed ones"; \
+	done
+
+# Function runs of the earlier releases
+# Their sources are held by the checksums above, so their bench, coverage and
+# mutant runs, lane benches and unit checks run in the release run, not in CI.
+EARLIER_FUNCTION := signoff-function-1.0 signoff-function-1.1 signoff-function-2.0 signoff-function-2.0-160 \
+    signoff-function-2.1-160 bench-lanes16-2.0 bench-lanes16-2.0-160 bench-lanes16-2.1-160 units equiv-units-2.1-160
+
+equiv-units-2.1-160:
+	$(MAKE) --no-print-directory RELEASE=2.1-160 equiv-units
+
+SIGNOFF_EXTRAS := routed-area-base routed-area-shrink mbist-power-base mbist-power-shrink gate-duty \
+    view-compare-base view-compare-shrink mbist-xcheck-final-base mbist-xcheck-final-shrink \
+    period-check releases-rebuilt $(EARLIER_FUNCTION)
+
+# Worst paths at every corner in both modes, for the run record
+PATH_REPORTS = $(foreach check,setup hold,$(foreach mode,func shift,$(foreach corner,$(R22_CORNERS),$(check)-$(mode)-$(corner))))
+
+# Setup and hold slack at every clock gate's enable, for the run record
+gate-slack: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/views/fleurance_slow.lib
+	@mkdir -p $(LAYOUT_DIR)/reports
+	REVISION=$(REVISION) CORNER=slow MODE=func $(PNR) $(FLOW_DIR)/gate_slack.tcl > $(LAYOUT_DIR)/reports/gate_slack.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/reports/gate_slack.log >&2; exit 1; }
+	@sed -n '/^gate_slack: /,$$p' $(LAYOUT_DIR)/reports/gate_slack.log > $(LAYOUT_DIR)/reports/gate_slack.txt
+	@head -25 $(LAYOUT_DIR)/reports/gate_slack.txt
