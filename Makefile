@@ -396,3 +396,4 @@ include checks/units.mk
 include checks/gate_duty.mk
 include checks/mbist_xcheck.mk
 include checks/period_check.mk
+include release22/checks/units.mk
