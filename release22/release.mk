@@ -100,7 +100,9 @@ HANDOFF_RETITLE = @case $@ in *.gz) ;; *) sed -i '1s/$(REVISION) revision, /$(RE
 # The model is written with the corner alone loaded, then its clock-to-output
 # arcs take the constraints' derates and its checks their timed values, by
 # release 2.1.1-160's view scripts.
-$(R22_VIEWS)/fleurance_%.lib: $(R22_ROUTED) release211/flow/liberty.tcl release211/flow/liberty_fix.py \
+# The mode views stand beside the build's own views of each corner, so the
+# rule names its six targets.
+$(addprefix $(R22_VIEWS)/,$(R22_LIBS)): $(R22_VIEWS)/fleurance_%.lib: $(R22_ROUTED) release211/flow/liberty.tcl release211/flow/liberty_fix.py \
     $(FLOW_DIR)/scenes.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
 	@mkdir -p $(@D)
 	@echo "views: Liberty of $* for the $(REVISION) revision"
@@ -110,7 +112,7 @@ $(R22_VIEWS)/fleurance_%.lib: $(R22_ROUTED) release211/flow/liberty.tcl release2
 	python3 release211/flow/liberty_fix.py $(@D)/fleurance_$*.model.lib --points $(@D)/fleurance_$*.points \
 	    --sdc $(@D)/fleurance_$*.sdc --out $@
 
-$(HANDOFF_BUILT)/fleurance_%.lib: $(R22_VIEWS)/fleurance_%.lib $(FLOW_DIR)/handoff.tcl
+$(addprefix $(HANDOFF_BUILT)/,$(R22_LIBS)): $(HANDOFF_BUILT)/fleurance_%.lib: $(R22_VIEWS)/fleurance_%.lib $(FLOW_DIR)/handoff.tcl
 	@mkdir -p $(@D)
 	@tclsh $(FLOW_DIR)/handoff.tcl $(REVISION) $< $@
 	$(HANDOFF_RETITLE)
@@ -315,3 +317,11 @@ gate-slack: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/views/fleurance_slow.lib
 	    || { tail -20 $(LAYOUT_DIR)/reports/gate_slack.log >&2; exit 1; }
 	@sed -n '/^gate_slack: /,$$p' $(LAYOUT_DIR)/reports/gate_slack.log > $(LAYOUT_DIR)/reports/gate_slack.txt
 	@head -25 $(LAYOUT_DIR)/reports/gate_slack.txt
+
+# Pin positions of release 2.1-160 and release 2.2-160, for the integration
+# notes, from the committed pin lists
+pin-table:
+	python3 release22/checks/pin_table.py \
+	    --before handoff/2.1.1-160/base/fleurance_pins.txt handoff/2.1.1-160/shrink/fleurance_pins.txt \
+	    --after handoff/2.2-160/base/fleurance_pins.txt handoff/2.2-160/shrink/fleurance_pins.txt \
+	    --names 2.1-160 2.2-160 --out doc/pins_2.2-160.rst
