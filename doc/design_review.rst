@@ -11,7 +11,8 @@ and the block was built. Rows U1 to U14, in their own table below, were found
 in the plan of release 1.1, rows V1 onward in that of release 2.0, rows
 G1 to G5 and W1 to W13 in the job and the timing plan of the 160 MHz grade,
 rows P1 to P5, Y1 to Y6 and H1 in the power recovery of release 2.1-160,
-and rows K1 to K6 and Q1 to Q3 in the hand-off views of release 2.1.1-160.
+rows K1 to K6 and Q1 to Q3 in the hand-off views of release 2.1.1-160, and
+rows A1 to A5 and Z1 to Z4 in the area recovery of release 2.2-160.
 Where no fix was needed, the row says why.
 
 A bench run is named by its plusargs, as the sign-off command names it
@@ -1210,3 +1211,111 @@ the views. Runs r28 and r29 are the release's record.
        the clock's transition.
      - Run r28; the views of releases 1.0 and 2.1-160 show both faults
        (run r29)
+
+Release 2.2-160
+---------------
+
+Rows A1 to A5 are the cases of the area recovery job that were worked
+before the job was filed: counting a saving that the layout takes back, an
+include that aims at earlier releases, the sign-off entries that move with
+the outline, an outline sized from a netlist written after the floorplan, and
+the time of CI. Rows Z1 to Z4 were found while the release was built. Runs
+r31 to r34 are the release's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Synthesis drops fan-out buffers (or registers copied for fan-out) and
+       the layout's repair puts them back: the scan netlist falls, both die
+       goals pass, and the routed area does not fall with it.
+     - high
+     - Taken in part. ``make routed-area`` fails when a revision's routed
+       standard-cell area falls by less than 90% of the scan netlist's fall
+       against release 2.1-160 (run r26), and ``make signoff`` runs it on
+       both revisions. The release's mapper change is this case in part: its
+       single gain register saves 180 flip-flops whose place the buffer
+       trees and the accumulate loop's repair partly take. The release's
+       layouts keep 77.5% (base) and 83.1% (shrink) of the scan netlist's
+       fall, so the check fails on them, and stays in as a listed miss.
+     - Run r32 (every step), run r34; the check passes on a reference 30,000
+       um2 higher and fails on a missing or bad input
+   * - A2
+     - An include that pulls in release 2.1.1-160's would run the memory
+       test power, the view comparison and the gate duty on release
+       2.1-160's layouts and netlist, and judge the outline against release
+       1.0's, so a shrink that could drop a row passes.
+     - high
+     - Taken. ``release22/release.mk`` includes no other release's file;
+       its recursive rules call ``RELEASE=2.2-160``, the gate duty runs on
+       ``build/v2.2-160`` with ``release22/gate_duty.txt``, and the
+       utilization check holds the shrink to no further row.
+     - ``make signoff``, the utilization check's lines in run r33
+   * - A3
+     - A ``[frozen]`` table copied from release 2.1.1-160 fails on the moved
+       outline and east pins; faults aimed at release 2.1-160 catch nothing
+       of this release; a duty table shared with it fails once a gated bit
+       goes.
+     - medium
+     - Taken. ``[frozen]`` keeps ``ports`` and ``pin_order`` with its reason;
+       every fault's build and command name release 2.2-160; the release has
+       its own duty table.
+     - The sign-off's frozen and faults checks, run r33
+   * - A4
+     - The scan netlist is written after the floorplan, so an outline sized
+       from it is a make cycle in a clean build, and a typed figure goes
+       stale after the next step.
+     - medium
+     - Taken. ``release22/checks/outline_size.py`` gives the scan netlist's
+       area from the synthesized netlist and the scan rules before the
+       floorplan; the utilization check measures the real scan netlist.
+     - Runs r31 (865,166 um2 against 864,984 on release 2.1-160) and r33
+   * - A5
+     - CI ran past its 20-minute aim and repeated release 2.1-160's
+       function run for release 2.1.1-160.
+     - medium
+     - Taken. CI runs release 2.2-160's function sign-off, unit benches and
+       lane bench; the earlier releases' function runs, lane benches and
+       unit checks run in the release run.
+     - CI's time in the release notes
+   * - Z1
+     - The shrink missed setup by up to 1 ns on its global routes: a buffer
+       that the repair put on bank 3's read data over a macro row was
+       legalized 600 um away in the spine, and its rerouted wire loaded a
+       ``sg13g2_buf_1`` with 0.36 pF (2.3 ns of slew, under the kit's 2.5 ns
+       limit). A second repair round alone left -0.35 ns.
+     - high
+     - Taken. The route stage repairs again where the routes still miss, up
+       to three rounds, with data slews held to 2 ns from the second round.
+     - Run r32; the release's layouts met on the first round
+   * - Z2
+     - A flow step that let each tie cell drive up to eight pins removed 977
+       tie cells, but the layout's setup repair split them again ("tie
+       cells held too many pins or too much wire").
+     - low
+     - Not taken: the step saves nothing, and the ties stay as the layout
+       tool gives them (about four pins a cell).
+     - Run r32's working notes; tie area is 2.0% of each layout
+   * - Z3
+     - The release's mode views stand in the same folder as the build's
+       corner views, so a pattern rule for ``fleurance_MODE_CORNER.lib``
+       also caught ``fleurance_slow.lib`` and failed.
+     - medium
+     - Taken. The mode views' rules name their six targets.
+     - ``make views`` of both revisions
+   * - Z4
+     - The routed database and GDS are named by the top make file after a
+       release's include is read, so a release rule that names them by those
+       variables has no such prerequisite, and a clean build could write
+       views before the layout. Release 2.1.1-160's rules have this form.
+     - medium
+     - Taken for release 2.2-160, whose rules name the files themselves.
+       Release 2.1.1-160's rules are left as released: its release run
+       builds its views after the layouts that ``releases-rebuilt`` makes.
+     - Run r34, a clean clone

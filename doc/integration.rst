@@ -114,6 +114,14 @@ clock's mean arrival at every corner (the clock check of ``make signoff``).
      - 1.73, 1.05, 0.66
      - 1.56, 0.96, 0.63
      - 1.27, 1.44
+   * - 2.2-160, base
+     - 1.88, 1.14, 0.72
+     - 1.71, 1.06, 0.71
+     - 1.12, 1.29
+   * - 2.2-160, shrink
+     - 1.80, 1.10, 0.69
+     - 1.75, 1.07, 0.70
+     - 1.20, 1.25
 
 Each figure is the clock check's mean over the registers of the rising-edge
 arrival, taken midway between early and late, on the release's layouts
@@ -350,6 +358,87 @@ Each macro's read data passes through a scan register, whose capture value
 the scan patterns cannot control, so your pattern generator must treat it as
 unknown. Releases 1.0 and 1.1 have no memory test: their BIST ports are tied
 inactive, and the memories are reached only through the function.
+
+Release 2.2-160
+---------------
+
+Release 2.2-160 gives back 2% of the die of each revision. Function,
+registers, ID (0x0002_0020), ports, latency, throughput and the 160 MHz
+clocks are release 2.1-160's; 387 flip-flops that held copies of other
+registers are gone (see Fleurance-DCA specification, section Outline of
+release 2.2-160), and both outlines were sized again from the smaller scan
+netlist. Everything that the chip takes is new: GDS, LEF, the six Liberty
+views, the pin list, the final netlist, its extraction and both modes'
+constraints stand under ``handoff/2.2-160/REVISION``. The figures of this
+section come from run r33 unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Shrink
+   * - Die
+     - 2,155.20 um by 1,357.02 um
+     - 2,155.20 um by 1,277.64 um
+   * - Die area (release 2.1-160's)
+     - 2,924,650 um2 (2,990,167)
+     - 2,753,570 um2 (2,817,183)
+   * - What the chip gains
+     - 65,517 um2, 2.19%, of which 24.00 um off the east edge and 15.12 um
+       off the north edge
+     - 63,613 um2, 2.26%, 24.00 um off the east edge and 15.12 um off the
+       north edge
+   * - Core
+     - 2,135.04 um by 1,334.34 um, offset 10.08 um east and 11.34 um north
+     - 2,135.04 um by 1,254.96 um, same offset
+   * - Utilization of the scan netlist
+     - 43.71%
+     - 47.95%
+
+The shrink die is the base die less 21 rows (79.38 um) at the north edge,
+as before.
+
+Pins. Every pin keeps its edge, layer and order. The west pins do not move.
+The east pins move 24.00 um west with the east edge. The south pins, spread
+along the south edge, move west by 1.44 to 22.56 um, and the north pins move
+12.00 um west and 15.12 um south with the north edge. The west, east and
+south pins are the same in both revisions, and the north pins keep their x,
+which the pin comparison checks. The position of every pin in release
+2.1-160 and in release 2.2-160 is tabled in `Pin positions of release
+2.2-160`_, written by ``make pin-table`` from the committed pin lists.
+
+Clocks. By the rule of `Clocks`_: ``clk_core`` arrives on average at 1.88,
+1.14 and 0.72 ns (base) and 1.80, 1.10 and 0.69 ns (shrink) at the slow,
+typical and fast corners, and ``cfg_clk`` at 1.71, 1.06 and 0.71 ns (base)
+and 1.75, 1.07 and 0.70 ns (shrink). Your tree's share at the slow corner is
+1.12 ns (base) and 1.20 ns (shrink) for ``clk_core``, and 1.29 ns and
+1.25 ns for ``cfg_clk``. The largest insertion is 1.99 ns (base) and 1.93 ns
+(shrink), and every register is within 0.19 ns of its clock's mean.
+
+Views. The six Liberty views of each revision are written and compared with
+flat timing as release 2.1.1-160's are (see `Hand-off views`_ and `Liberty
+models`_). The netlist (``fleurance.v.gz``) is the routed one with the scan
+chains; the extraction (``fleurance.spef.gz``) is the nominal one, which the
+slow and fast corners take with 1.12 and 0.88 times its capacitance, as the
+block's sign-off does; the constraints (``fleurance_func.sdc``,
+``fleurance_shift.sdc``) are those that the layout wrote with the routed
+clock tree. The GDS has the dates of its stream blanked, so that a rebuild
+gives the same bytes. Compared with flat timing in the harness, on both
+revisions, in both modes, at every corner and in both contexts, the views'
+slack is within +2.5 / −2.9 ps (base) and +2.7 / −3.0 ps (shrink) of the
+flat slack at all 10,512 pairs of port and check, with no listed miss.
+
+Power and timing. At the workload the block draws 138.53 mW (base) and
+138.85 mW (shrink), under the 143 mW budget, with a static IR drop of
+1.79 mV and 1.37 mV on the worst rail. Setup slack is +0.046 ns and
++0.062 ns and hold slack +0.060 ns and +0.054 ns at the worst mode and
+corner. The port budgets of `Port budgets`_ are unchanged.
+
+Pin positions of release 2.2-160
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: pins_2.2-160.rst
 
 Release 2.1.1-160
 -----------------

@@ -1,6 +1,92 @@
 Fleurance-DCA release notes
 ===========================
 
+Release 2.2-160, area recovery of the 160 MHz grade
+---------------------------------------------------
+
+Release 2.2-160 gives back 2% of each revision's die: 2,924,650 um2 (base)
+and 2,753,570 um2 (shrink), against release 2.1-160's 2,990,167 and
+2,817,183 um2. Function, registers, ID (0x0002_0020), ports, latency,
+throughput, clocks and clock gates are release 2.1-160's. Run r33 closed
+both revisions with SIGNOFF PASS at 6.25 ns; release run r34 is the
+release's record (see the README).
+
+What changed
+~~~~~~~~~~~~
+
+- 387 flip-flops fewer (9,334), each a copy of another register: the
+  mapper's sixteen gain and STTD copies became one register each and its 128
+  negate bits 32 lane signs and 4 symbol bits; the writer keeps its row, word
+  count and write count once a bank pair, and the drain one read count a bank
+  pair. The scan netlist is 837,948 um2, 3.13% under release 2.1-160's.
+- Both outlines are sized again by the specification's rules from the scan
+  netlist's area, which ``release22/checks/outline_size.py`` gives from the
+  synthesized netlist before the floorplan: the base core is 2,135.04 um by
+  1,334.34 um (43.71%), the shrink 21 rows lower (47.95%). The east edge
+  moves 24.00 um west and the north edge 15.12 um south; every pin keeps its
+  edge, layer and order (see the integration notes).
+- Placement and setup repair give slack beyond the target to area, and the
+  route stage repairs again, up to three rounds, where the routes that the
+  repair moved still miss setup.
+- The hand-off adds the GDS, the final netlist, the nominal extraction and
+  both modes' constraints to LEF, the six Liberty views and the pin list.
+- ``make routed-area`` compares each revision's routed area with the scan
+  netlist's fall; ``make units-2.2-160`` runs the changed units beside
+  release 2.1-160's; ``make area-breakdown`` tables area by unit and class.
+- CI runs release 2.2-160's function sign-off in place of the six earlier
+  releases' function runs, lane benches and unit checks, which run in the
+  release run (``make signoff``) instead. CI took 1,196 s on commit 46f0f1f
+  (release 2.1.1-160); its time on this release stands in run r34.
+
+Figures (run r33)
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Shrink
+   * - Die area (goal)
+     - 2,924,650 um2 (2,930,363)
+     - 2,753,570 um2 (2,760,839)
+   * - Scan netlist, utilization
+     - 837,948 um2, 43.71%
+     - 837,948 um2, 47.95%
+   * - Routed standard cells (release 2.1-160's)
+     - 952,917 um2 (973,863)
+     - 952,787 um2 (975,264)
+   * - Setup / hold slack, worst mode and corner
+     - +0.046 / +0.060 ns
+     - +0.062 / +0.054 ns
+   * - Power at the workload (budget 143 mW)
+     - 138.53 mW
+     - 138.85 mW
+   * - Static IR drop at the workload (goal 18 mV)
+     - 1.79 mV
+     - 1.37 mV
+   * - ``clk_core`` insertion, slow corner
+     - 1.99 ns
+     - 1.93 ns
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 2.1.1-160 stand. In addition:
+
+- The routed area fell by 20,945 um2 (base) and 22,477 um2 (shrink), 77.5%
+  and 83.1% of the scan netlist's fall of 27,036 um2, so ``make
+  routed-area`` fails on both revisions and stays in as a listed miss: the
+  layout puts buffer trees on the single gain register's nets and repairs
+  the accumulate loop that they reach later (runs r32 and r33). Counted at
+  the smaller of its scan and routed savings, the release saves 2.2% and
+  2.3% of standard-cell area.
+- The scan netlist's fall is 3.13%, under the 3.5% aimed at; the shrink
+  meets its goal with 703 um2 of scan netlist to spare.
+- The layout's routed area moved by up to 8,000 um2 between settings with
+  the same netlist (run r32), so one layout's area figure carries that
+  spread.
+
 Release 2.1.1-160, hand-off views of both modes
 -----------------------------------------------
 

@@ -988,6 +988,66 @@ rows would leave 48.02%. The shrink core is 2,159.04 um by 1,270.08 um (336
 rows), in a die of 2,179.20 um by 1,292.76 um, and the netlist fills 47.81% of
 it (run r02).
 
+Outline of release 2.2-160
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2-160 sizes both outlines by the rules above from its own, smaller
+scan netlist, to give back 2% of each revision's die (at most 2,930,363 um2
+for the base and 2,760,839 um2 for the shrink, against 2,990,167 and
+2,817,183 um2). The scan netlist is written after the floorplan, so its area
+is taken from the synthesized netlist and the layout's scan rules
+(``release22/checks/outline_size.py``, run by make before the floorplan):
+
+.. code-block:: text
+
+   A_cells = A_synth                      standard cells of the synthesized netlist
+           + sum (A_twin - A_flop)        each flip-flop's scan twin less itself, kit LEF
+           + 8 x A_and2                   the AND gate at each chain's tail
+           - A_scan_out_drivers           the buffers that held scan_out low
+           + 8 x (A_lockup + A_tiehi)     a lockup latch and its tie for each chain
+
+Which chains pass from ``cfg_clk`` to ``clk_core`` is known only after the
+first placement, so every chain is counted a lockup latch: the figure is an
+upper bound by at most 290 um2. On release 2.1-160 the rules give
+865,166 um2 against the measured 864,984 um2 (three lockups, five fewer).
+The utilization check measures the real scan netlist on the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 2.2-160
+     - Value
+   * - A_synth, flip-flops
+     - 702,340 um2, 9,334 flip-flops
+   * - A_cells for the outline (scan netlist measured)
+     - 838,129 um2 (837,948 um2)
+   * - A_core
+     - 2.837 mm2
+   * - Base core
+     - 2,135.04 um (4,448 sites) by 1,334.34 um (353 rows)
+   * - Base die
+     - 2,155.20 um by 1,357.02 um, 2,924,650 um2 (goal 2,930,363)
+   * - Base utilization of the scan netlist
+     - 43.71% (43 to 44%)
+   * - Shrink: H_min, strip
+     - 1,254.27 um; (H − H_min)/3.78 = 21.18, so 21 rows (79.38 um)
+   * - Shrink core
+     - 2,135.04 um by 1,254.96 um (332 rows)
+   * - Shrink die
+     - 2,155.20 um by 1,277.64 um, 2,753,570 um2 (goal 2,760,839)
+   * - Shrink utilization of the scan netlist
+     - 47.95%; with another row gone 48.17%, over the limit
+
+With 2.6% less scan-netlist area than release 2.1-160's the base rounds to
+353 rows and meets its goal; the shrink meets its goal at 3.0% less, where
+the strip can stay 21 rows. Release 2.2-160's scan netlist is 3.13% smaller
+(27,036 um2). The band keeps its 111 rows in both revisions, and the spine
+is 2,135.04 − 2 × 784.48 = 566.08 um wide. The channels lose the rows: 41
+rows each in the base (43 in release 1.0), 30 and 31 rows in the shrink (32
+and 33). The fences, soft blockages, pins, grid, feed points and spare groups
+(36 groups, 612 cells) follow from the outline by the floorplan's queries;
+the table of regions below is release 1.0's.
+
 South band and macro rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

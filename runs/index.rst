@@ -385,3 +385,35 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 973,863, 975,264
+   * - `r31 <r31_area_breakdown.rst>`_
+     - 97081fb
+     - both, release 2.1-160
+     - area breakdown by unit and class of release 2.1-160's scan netlist and
+       routed layouts, with each unit's setup slack at placement; candidates
+     - +0.104, +0.064 (placed)
+     -
+     -
+     -
+     -
+     - 864,984 (scan), 973,863, 975,264
+   * - `r32 <r32_area_steps.rst>`_
+     - 13f40e4
+     - both
+     - routed layouts of each recovery step and of the route stage's settings
+     -
+     -
+     -
+     -
+     -
+     - 952,917, 952,787 (final)
+   * - `r33 <r33_closing.rst>`_
+     - 13f40e4
+     - both
+     - closing run of release 2.2-160: SIGNOFF PASS on both revisions, own
+       checks 9 of 9, routed-area check fails (77.5%, 83.1%)
+     - +0.046, +0.062
+     - 0
+     - +0.060, +0.054
+     - 0
+     - 0
+     - 952,917, 952,787

@@ -99,6 +99,23 @@ fleurance-base-2.1.1-160,slot_cycles_over_nominal,1.00085
 fleurance-base-2.1.1-160,synth_cells,34941
 fleurance-base-2.1.1-160,timed_endpoints,42625
 fleurance-base-2.1.1-160,wire_length_um,4.09676e+06
+fleurance-base-2.2-160,bench_lanes,32
+fleurance-base-2.2-160,bench_mbist_cycles,51244
+fleurance-base-2.2-160,bench_slot_cycles,30746
+fleurance-base-2.2-160,cell_area_um2,952917
+fleurance-base-2.2-160,core_area_um2,2.84887e+06
+fleurance-base-2.2-160,die_area_um2,2.92465e+06
+fleurance-base-2.2-160,excepted_endpoints,1250
+fleurance-base-2.2-160,exceptions,9
+fleurance-base-2.2-160,hold_slack_ns,0.059961
+fleurance-base-2.2-160,max_delays_ns,27.415
+fleurance-base-2.2-160,period_ns,6.25
+fleurance-base-2.2-160,power_mw,138.528
+fleurance-base-2.2-160,setup_slack_ns,0.04585
+fleurance-base-2.2-160,slot_cycles_over_nominal,1.00085
+fleurance-base-2.2-160,synth_cells,34431
+fleurance-base-2.2-160,timed_endpoints,40847
+fleurance-base-2.2-160,wire_length_um,4.24083e+06
 fleurance-shrink,bench_lanes,32
 fleurance-shrink,bench_slot_cycles,30746
 fleurance-shrink,cell_area_um2,992693
@@ -199,3 +216,20 @@ fleurance-shrink-2.1.1-160,slot_cycles_over_nominal,1.00085
 fleurance-shrink-2.1.1-160,synth_cells,34941
 fleurance-shrink-2.1.1-160,timed_endpoints,42625
 fleurance-shrink-2.1.1-160,wire_length_um,4.1504e+06
+fleurance-shrink-2.2-160,bench_lanes,32
+fleurance-shrink-2.2-160,bench_mbist_cycles,51244
+fleurance-shrink-2.2-160,bench_slot_cycles,30746
+fleurance-shrink-2.2-160,cell_area_um2,952787
+fleurance-shrink-2.2-160,core_area_um2,2.67939e+06
+fleurance-shrink-2.2-160,die_area_um2,2.75357e+06
+fleurance-shrink-2.2-160,excepted_endpoints,1250
+fleurance-shrink-2.2-160,exceptions,9
+fleurance-shrink-2.2-160,hold_slack_ns,0.053576
+fleurance-shrink-2.2-160,max_delays_ns,27.415
+fleurance-shrink-2.2-160,period_ns,6.25
+fleurance-shrink-2.2-160,power_mw,138.855
+fleurance-shrink-2.2-160,setup_slack_ns,0.062475
+fleurance-shrink-2.2-160,slot_cycles_over_nominal,1.00085
+fleurance-shrink-2.2-160,synth_cells,34431
+fleurance-shrink-2.2-160,timed_endpoints,40847
+fleurance-shrink-2.2-160,wire_length_um,4.20388e+06

@@ -104,10 +104,28 @@ and the period check, and rebuilt releases 1.0, 1.1, 2.0, 2.0-160 and
 2.1-160 byte for byte. The integration notes now give one clock latency
 rule with every release's figures.
 
+Release 2.2-160 gives back 2% of each revision's die: 387 flip-flops that
+copied other registers are gone, and both outlines were sized again by the
+specification's rules from the smaller scan netlist (837,948 um2, 3.13%
+under release 2.1-160's), to 2,924,650 um2 (base) and 2,753,570 um2
+(shrink) against goals of 2,930,363 and 2,760,839 um2. Function, registers,
+ID, ports, latency and throughput are release 2.1-160's. Run r33 closed it:
+SIGNOFF PASS for fleurance-base-2.2-160 and fleurance-shrink-2.2-160 (32
+passed each and the record written, levels not applicable), the own checks of both
+layouts (9 of 9 each), the pin comparison, the memory test power runs, the
+gate duty check, the views' comparison with flat timing (10,512 pairs a
+revision within 3 ps) and the memory test from an unknown state on both
+final netlists passed, and the kit's full rule deck ran on both final GDS.
+One own check fails and stays in as a listed miss: the routed area fell by
+77.5% (base) and 83.1% (shrink) of the scan netlist's fall, under the 90%
+that `make routed-area` asks (see the release notes). The release run is
+run r34, whose record gives its verdict.
+
 The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
 are patches in `eco/`, release 2.0's in `release2/`, the 160 MHz grade's
-in `grade160/` and release 2.1-160's in `release21/`; release 2.1.1-160's
-view and comparison scripts are in `release211/`. The release notes
+in `grade160/`, release 2.1-160's in `release21/` and release 2.2-160's in
+`release22/`; release 2.1.1-160's view and comparison scripts are in
+`release211/`, which release 2.2-160 uses too. The release notes
 (doc/release_notes.rst) list what
 each release contains, its known limitations and what was not run. `runs/`
 keeps the record of every run that decided something.
@@ -248,20 +266,46 @@ run r28 (commit a0f2c5c):
 | View slack below flat slack | listed in the integration notes beyond 50 ps | −3.0 ps at most, none listed | −2.3 ps at most, none listed |
 | Memory test from an unknown state, final netlist beside the RTL | equal cycles and results, nothing unknown | 51,244 cycles, pass, fault found (6 of 6 runs) | same (6 of 6) |
 
+### Release 2.2-160
+
+Figures of run r33 (the layouts of commit 6b1ffa2), by the sign-off and the
+own checks; the targets are the 160 MHz grade's, its power budget and the
+release's die goals.
+
+| Target | Limit | Base | Shrink |
+|---|---|---|---|
+| Die area | 2,930,363 um2 base, 2,760,839 um2 shrink at most | 2,924,650 um2 | 2,753,570 um2 |
+| Utilization of the scan netlist | 43 to 44% base, 48% at most shrink with no row to spare | 43.71% | 47.95% (48.17% a row less) |
+| Scan netlist, against release 2.1-160's 864,984 um2 | 3.5% less aimed at | 837,948 um2 (3.13%) | same netlist |
+| Routed standard cells, against release 2.1-160's | fall of 90% of the scan netlist's at least | 952,917 um2, 77.5% (fails) | 952,787 um2, 83.1% (fails) |
+| Setup slack, clk_core at 6.25 ns, worst mode and corner | 0 ns or more | +0.046 ns | +0.062 ns |
+| Hold slack, slow and fast | 0 ns or more | +0.060 ns | +0.054 ns |
+| Clock insertion, slow corner | 3.0 ns at most | 1.99 ns | 1.93 ns |
+| Registers from their clock's mean arrival, every corner | 0.3 ns at most | 0.19 ns | 0.15 ns |
+| Power at the workload | 143 mW at most | 138.53 mW | 138.85 mW |
+| Static IR drop at the workload, worst rail | 18 mV at most | 1.79 mV | 1.37 mV |
+| Views against flat timing, 10,512 pairs | 10 ps | +2.5 / -2.9 ps | +2.7 / -3.0 ps |
+
+![Release 2.2-160, base revision, routed](doc/layout_2.2-160_base.png)
+
 ## Hand-off views
 
 Each revision's LEF abstract, Liberty views and pin list are committed under
 `handoff/REVISION` for release 1.0, and `handoff/RELEASE/REVISION` for the
-later ones (1.1, 2.0, 2.0-160, 2.1-160 and 2.1.1-160), and the sign-off's
-rebuilt check holds them equal to the ones that the layout builds. Release
-2.1.1-160 has six Liberty views a revision, `fleurance_MODE_CORNER.lib` for
+later ones (1.1, 2.0, 2.0-160, 2.1-160, 2.1.1-160 and 2.2-160), and the
+sign-off's rebuilt check holds them equal to the ones that the layout
+builds. Release 2.2-160 also hands off the GDS (`fleurance.gds.gz`, dates
+blanked), the final netlist (`fleurance.v.gz`), the nominal extraction
+(`fleurance.spef.gz`) and both modes' constraints (`fleurance_MODE.sdc`).
+Releases 2.1.1-160 and 2.2-160 have six Liberty views a revision, `fleurance_MODE_CORNER.lib` for
 the functional mode (`func`) and scan shift (`shift`); the earlier ones have
 one functional view per corner. The table's paths are release 1.0's; a later
 release's views are built under `build/vRELEASE/REVISION` by the same
-targets with `RELEASE=...` (release 2.1.1-160, the default, builds its
-Liberty views under `build/v2.1.1-160/REVISION` and takes the rest from
-release 2.1-160's layouts in `build/v2.1-160/REVISION`). The other views
-are built only. Fleurance-DCA integration notes (doc/integration.rst)
+targets with `RELEASE=...` (release 2.2-160, the default, builds all of
+them under `build/v2.2-160/REVISION`; release 2.1.1-160 builds its Liberty
+views under `build/v2.1.1-160/REVISION` and takes the rest from release
+2.1-160's layouts in `build/v2.1-160/REVISION`). Before release 2.2-160 the
+other views are built only. Fleurance-DCA integration notes (doc/integration.rst)
 describe how to use them.
 
 | View | Committed | Built | Make target |
@@ -275,6 +319,12 @@ describe how to use them.
 | SDC per mode | never | `build/REVISION/views/fleurance_MODE.sdc` | `make views` |
 
 ## Open points
+
+- Release 2.2-160's routed area fell by 77.5% (base) and 83.1% (shrink) of
+  its scan netlist's fall, and `make routed-area` fails on both (a listed
+  miss): the mapper's single gain register saves 180 flip-flops whose place
+  the layout's buffer trees and the accumulate loop's repair partly take
+  (runs r32, r33). Its scan netlist fell by 3.13%, under the 3.5% aimed at.
 
 - Memory test. Releases 1.0 and 1.1 have none. Release 2.0's March C- test
   covers the arrays, the read-data registers and the drain's selection. Its
@@ -315,9 +365,9 @@ describe how to use them.
 
 ## Using the repository
 
-Every target builds release 2.1.1-160, release 2.1-160's layouts with views
-of both modes, unless `RELEASE=1.0`, `RELEASE=1.1`, `RELEASE=2.0`,
-`RELEASE=2.0-160` or `RELEASE=2.1-160` is given. The sources of each
+Every target builds release 2.2-160 unless `RELEASE=1.0`, `RELEASE=1.1`,
+`RELEASE=2.0`, `RELEASE=2.0-160`, `RELEASE=2.1-160` or `RELEASE=2.1.1-160`
+is given. The sources of each
 release are kept in this checkout:
 
 | Release | Sources | Built under |
@@ -328,40 +378,41 @@ release are kept in this checkout:
 | 2.0-160 | Release 2.0's, with the constraint and flow patches of `grade160/` applied to a copy | `build/v2.0-160/` |
 | 2.1-160 | Release 2.0-160's, with the RTL and flow patches of `release21/` applied to a copy | `build/v2.1-160/` |
 | 2.1.1-160 | Release 2.1-160's, unchanged; the view and comparison scripts of `release211/` | `build/v2.1-160/`, views and comparison in `build/v2.1.1-160/` |
+| 2.2-160 | Release 2.1-160's, with the RTL and flow patches of `release22/` applied to a copy; release 2.1.1-160's view and comparison scripts | `build/v2.2-160/` |
 
 The sources of releases 1.0, 1.1, 2.0, 2.0-160 and 2.1-160 are not changed
 by later commits, so each release rebuilds byte for byte from this checkout,
 and `make releases-rebuilt` compares their routed DEFs and GDS with the
-checksums of their release runs in `release211/releases.sha256`
-(`release21/`, `grade160/` and `release2/releases.sha256` for the earlier
-release runs).
+checksums of their release runs in `release22/releases.sha256`
+(`release211/`, `release21/`, `grade160/` and `release2/releases.sha256` for
+the earlier release runs), and builds release 2.1.1-160's views again and
+compares them with the committed ones.
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on the RTL
-of releases 1.0, 1.1, 2.0, 2.0-160, 2.1-160 and 2.1.1-160 (the last three
-at 6.25 ns),
-the testbenches of releases 1.0, 2.0, 2.0-160 and 2.1-160 at 16 lanes,
-release 2.1-160's unit benches of the bank and the drain, its clock gates'
-duty at the workload and its unit equivalence proofs, the clock periods of
-every release against its constraints, the memory test from an unknown
-state on the RTL, and for release 2.1-160 synthesis, the layout of the base
-revision
-through placement, equivalence of the placed netlist with the RTL, the
+of release 2.2-160 at 6.25 ns, the testbenches of releases 1.0 and 2.2-160 at
+16 lanes, release 2.2-160's unit benches beside release 2.1-160's units, its
+clock gates' duty at the workload, the clock periods of every release
+against its constraints, the memory test from an unknown state on the RTL,
+and for release 2.2-160 synthesis, the outline, the layout of the base
+revision through placement, equivalence of the placed netlist with the RTL, the
 early sign-off of the placed layout, the floorplan and scan check, the
 four-state reset check and the scan shift simulation. It also checks the
 slot-buffer macro's map, read from the kit's netlist and layout, against
 the memory test's checkerboard. It ends with a line `N passed, N failed`
 and takes a few minutes.
 
-`make signoff` builds both revisions of release 2.1.1-160 (release
-2.1-160's layouts) from a clean checkout to GDS and the hand-off views, runs
-the sign-off command on each, runs the project's own checks of the routed
-layouts and compares the pins of the two revisions. It then runs the power
-and IR checks with the memory test as the workload, the comparison of the
-views with flat timing and the memory test from an unknown state on both
-revisions, the period check, and rebuilds the routed DEFs and GDS of
-releases 1.0, 1.1, 2.0, 2.0-160 and 2.1-160 and compares their checksums.
-`make signoff RELEASE=2.1-160`, `RELEASE=2.0-160`, `RELEASE=2.0`,
+`make signoff` builds both revisions of release 2.2-160 from a clean
+checkout to GDS and the hand-off views, runs the sign-off command on each,
+runs the project's own checks of the routed layouts and compares the pins of
+the two revisions. It then runs the routed-area check, the power and IR
+checks with the memory test as the workload, the gate duty check, the
+comparison of the views with flat timing and the memory test from an unknown
+state on both revisions, the period check, rebuilds the routed DEFs and GDS
+of releases 1.0, 1.1, 2.0, 2.0-160 and 2.1-160 and compares their
+checksums, builds release 2.1.1-160's views again, and runs the earlier
+releases' function checks, lane benches and unit checks that CI leaves out.
+`make signoff RELEASE=2.1.1-160`, `RELEASE=2.1-160`, `RELEASE=2.0-160`, `RELEASE=2.0`,
 `RELEASE=1.1` and `RELEASE=1.0` build and judge an earlier release; release 1.1's
 ECO stages (`eco/rewire.tcl` and `eco/reroute.tcl`) start from the routed
 release 1.0 databases.
@@ -374,31 +425,35 @@ start-up without it (runs r14 and r15).
 
 | Target | What it builds or checks |
 |---|---|
-| `make synth` | Netlist at `build/v2.1-160/synth/fleurance.v` |
-| `make layout REVISION=base` | Stages through placement in `build/v2.1-160/base/`, and the scan netlist |
-| `make views REVISION=base` | Routed layout, GDS, LEF, release 2.1-160's Liberty per corner, netlist, SPEF, SDC and pin list in `build/v2.1-160/base/views/`, and release 2.1.1-160's Liberty per mode and corner in `build/v2.1.1-160/base/views/` |
-| `make handoff REVISION=base` | LEF, Liberty per mode and corner and pin list with their titles in `build/v2.1.1-160/base/handoff/` |
-| `make view-compare REVISION=base` | The views against flat timing in a harness, both modes, every corner, two contexts; report in `build/v2.1.1-160/base/compare/` |
+| `make synth` | Netlist at `build/v2.2-160/synth/fleurance.v` |
+| `make layout REVISION=base` | The outline's scan netlist area in `build/v2.2-160/outline/`, stages through placement in `build/v2.2-160/base/`, and the scan netlist |
+| `make views REVISION=base` | Routed layout, GDS, LEF, Liberty per corner and per mode and corner, netlist, SPEF, SDC and pin list in `build/v2.2-160/base/views/` |
+| `make handoff REVISION=base` | LEF, Liberty per mode and corner, pin list, GDS, netlist, extraction and constraints with their titles in `build/v2.2-160/base/handoff/` |
+| `make view-compare REVISION=base` | The views against flat timing in a harness, both modes, every corner, two contexts; report in `build/v2.2-160/base/compare/` |
+| `make routed-area REVISION=base` | The routed standard-cell area against the scan netlist's fall from release 2.1-160 |
+| `make area-breakdown REVISION=base` | Area by unit and cell class with each unit's setup slack at placement, in `build/v2.2-160/base/area/` (`AREA_FOLDER=build/v2.1-160` for release 2.1-160) |
+| `make units-2.2-160` | Release 2.2-160's mapper, drain and writer beside release 2.1-160's, every output in every cycle |
+| `make pin-table` | The integration notes' table of every pin in releases 2.1-160 and 2.2-160 |
 | `make committed-view-compare COMMITTED_RELEASE=1.0 REVISION=base` | An earlier release's committed functional views against its flat timing, as a record |
 | `make mbist-xcheck-final REVISION=base` | The memory test from an unknown state on the final netlist beside the RTL, clean and with a planted fault |
 | `make period-check` | Every release's design description against its constraints' clock periods and its benches' |
-| `make path-report REVISION=base` | Worst paths and the worst endpoint of each class, both modes at every corner, in `build/v2.1-160/base/reports/` |
+| `make path-report REVISION=base` | Worst paths and the worst endpoint of each class, both modes at every corner, in `build/v2.2-160/base/reports/` |
 | `make RELEASE=2.0 broadcast-picture REVISION=base` | Picture of release 2.0's memory test broadcast nets in `doc/broadcast_base.png` |
 | `make mbist-power REVISION=base` | Power and IR with the memory test as the workload |
 | `make idle-power REVISION=base` | Power with the core idle, over the register run, which sends no cell |
-| `make gate-slack REVISION=base` | Setup and hold slack at every clock gate's enable, in `build/v2.1-160/base/reports/` |
+| `make gate-slack REVISION=base` | Setup and hold slack at every clock gate's enable, in `build/v2.2-160/base/reports/` |
 | `make units` | Release 2.1-160's bank (with the writer) and drain beside release 2.0-160's; `make unit-bank-strict` also compares A_DIN on reads and fails |
-| `make gate-duty` | Each new clock gate's share of clock edges at the workload, and the flip-flops behind it |
-| `make equiv-units` | The units gated on their own load conditions, proved equal to release 2.0-160's |
-| `make signoff` | Both revisions of release 2.1.1-160, sign-off and own checks, and the checksums of releases 1.0 to 2.1-160 |
-| `make signoff RELEASE=2.1-160`, `2.0-160`, `2.0`, `1.1`, `1.0` | Both revisions of an earlier release, sign-off and own checks |
+| `make gate-duty` | Each clock gate's share of clock edges at the workload, and the flip-flops behind it, on release 2.2-160's netlist |
+| `make RELEASE=2.1-160 equiv-units` | The units gated on their own load conditions, proved equal to release 2.0-160's |
+| `make signoff` | Both revisions of release 2.2-160, sign-off and own checks, the checksums of releases 1.0 to 2.1-160 and the earlier releases' function checks |
+| `make signoff RELEASE=2.1.1-160`, `2.1-160`, `2.0-160`, `2.0`, `1.1`, `1.0` | Both revisions of an earlier release, sign-off and own checks |
 | `make RELEASE=1.0 views REVISION=base` | Release 1.0's layout and views in `build/base/` |
 | `make RELEASE=1.1 views REVISION=base` | The release 1.1 ECO and its views in `build/v1.1/base/` |
 | `make RELEASE=1.1 eco-paths REVISION=base` | Worst paths through the rewired spare gates |
-| `make signoff-function-1.0`, `-1.1`, `-2.0`, `-2.0-160`, `-2.1-160`, `-2.1.1-160` | Function checks of each release's RTL, the last three at 6.25 ns |
+| `make signoff-function-1.0`, `-1.1`, `-2.0`, `-2.0-160`, `-2.1-160`, `-2.1.1-160`, `-2.2-160` | Function checks of each release's RTL, the last four at 6.25 ns |
 | `make bench-lanes16` | The release 1.0 testbench with the top at 16 lanes |
 | `make bench-lanes16-2.0` | The release 2.0 testbench with the top at 16 lanes, the memory test included |
-| `make bench-lanes16-2.0-160`, `-2.1-160` | The same at the 160 MHz grade's 6.25 ns |
+| `make bench-lanes16-2.0-160`, `-2.1-160`, `-2.2-160` | The same at the 160 MHz grade's 6.25 ns |
 | `make sram-map` | The slot-buffer macro's cell map from the kit's netlist and layout, and the checkerboard on it |
 
 The project needs the machine's `signoff` command, which is its sign-off:
