@@ -1260,7 +1260,7 @@ r31 to r34 are the release's record.
    * - A3
      - A ``[frozen]`` table copied from release 2.1.1-160 fails on the moved
        outline and east pins; faults aimed at release 2.1-160 catch nothing
-       of this release; a duty table shared with it fails once a gated bit
+       of this release; one duty table for both releases fails once a gated bit
        goes.
      - medium
      - Taken. ``[frozen]`` keeps ``ports`` and ``pin_order`` with its reason;

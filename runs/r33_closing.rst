@@ -66,7 +66,7 @@ Own checks
 
 Each revision passed 9 of 9 in ``signoff-revision``: views, clock check,
 utilization, TopMetal2, equivalence of the final netlist with the RTL
-(eqcheck's verdict EQUIVALENT, registers free, ``scan_en`` and
+(the equivalence check's verdict EQUIVALENT, registers free, ``scan_en`` and
 ``test_mode`` at 0), scan shift through all eight chains of the final
 netlist, outputs after reset from an unknown state, path report, and the
 sign-off run (with the record, above).
@@ -149,4 +149,8 @@ Full rule deck
 --------------
 
 The kit's full design rule deck ran once on each final GDS (``make
-signoff-full-deck``, one core each); its result is in run r34's record.
+signoff-full-deck REVISION=...``, one core each, beside the sign-off runs):
+862 rules, no marker on either revision (3,942 s base, 3,820 s shrink). The
+GDS held every shape of the database and no cell differed from it. The
+macros are checked as black boxes, and density was not checked, as in
+earlier releases.
