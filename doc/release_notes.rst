@@ -35,8 +35,10 @@ What changed
   release 2.1-160's; ``make area-breakdown`` tables area by unit and class.
 - CI runs release 2.2-160's function sign-off in place of the six earlier
   releases' function runs, lane benches and unit checks, which run in the
-  release run (``make signoff``) instead. CI took 1,196 s on commit 46f0f1f
-  (release 2.1.1-160); its time on this release stands in run r34.
+  release run (``make signoff``) instead. CI on release 2.1.1-160's last
+  commit, 46f0f1f, took 978 s where it landed and 1,196 s in a run beside
+  the release run; on a clean clone of commit ceb644d with an empty HOME it
+  took 348 s (15 passed, 0 failed).
 
 Figures (run r33)
 ~~~~~~~~~~~~~~~~~
