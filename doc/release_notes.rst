@@ -8,8 +8,11 @@ Release 2.2-160 gives back 2% of each revision's die: 2,924,650 um2 (base)
 and 2,753,570 um2 (shrink), against release 2.1-160's 2,990,167 and
 2,817,183 um2. Function, registers, ID (0x0002_0020), ports, latency,
 throughput, clocks and clock gates are release 2.1-160's. Run r33 closed
-both revisions with SIGNOFF PASS at 6.25 ns; release run r34 is the
-release's record (see the README).
+both revisions with SIGNOFF PASS at 6.25 ns. Release run r34, ``make
+signoff`` with the release bars on a fresh clone of commit ceb644d, signed
+off both revisions (SIGNOFF PASS, 33 passed each), passed every own and
+extra check but the routed-area check on both revisions, rebuilt releases
+1.0 to 2.1-160 byte for byte and ran their function checks.
 
 What changed
 ~~~~~~~~~~~~

@@ -417,3 +417,16 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 952,917, 952,787
+   * - `r34 <r34_release.rst>`_
+     - ceb644d
+     - both, releases 1.0 to 2.2-160
+     - release run of release 2.2-160: SIGNOFF PASS on both revisions with
+       the release bars, own checks, views against flat timing, memory
+       test from an unknown state, 1.0 to 2.1-160 rebuilt byte for byte;
+       routed-area check fails (listed miss)
+     - +0.046, +0.062
+     - 0
+     - +0.060, +0.054
+     - 0
+     - 0
+     - 952,917, 952,787

@@ -118,8 +118,15 @@ revision within 3 ps) and the memory test from an unknown state on both
 final netlists passed, and the kit's full rule deck ran on both final GDS.
 One own check fails and stays in as a listed miss: the routed area fell by
 77.5% (base) and 83.1% (shrink) of the scan netlist's fall, under the 90%
-that `make routed-area` asks (see the release notes). The release run is
-run r34, whose record gives its verdict.
+that `make routed-area` asks (see the release notes). The release commit
+is ceb644d. Run r34, `make signoff` with the release bars on a fresh clone
+of it with HOME empty, in 93 minutes, gave SIGNOFF PASS for both revisions
+(33 passed each, levels not applicable), passed the own checks of both
+layouts, the pin comparison and every extra check but the two routed-area
+checks, rebuilt releases 1.0 to 2.1-160 byte for byte and release
+2.1.1-160's views, ran the earlier releases' function checks, and rebuilt
+the committed hand-off files of release 2.2-160 byte for byte. The kit's
+full rule deck found no marker on either final GDS (run r33).
 
 The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
 are patches in `eco/`, release 2.0's in `release2/`, the 160 MHz grade's
@@ -283,6 +290,7 @@ release's die goals.
 | Clock insertion, slow corner | 3.0 ns at most | 1.99 ns | 1.93 ns |
 | Registers from their clock's mean arrival, every corner | 0.3 ns at most | 0.19 ns | 0.15 ns |
 | Power at the workload | 143 mW at most | 138.53 mW | 138.85 mW |
+| Power and IR during the memory test, one pass (run r34) | 18 mV per rail | 32.39 mW, 0.92 mV | 32.37 mW, 0.83 mV |
 | Static IR drop at the workload, worst rail | 18 mV at most | 1.79 mV | 1.37 mV |
 | Views against flat timing, 10,512 pairs | 10 ps | +2.5 / -2.9 ps | +2.7 / -3.0 ps |
 
