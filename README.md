@@ -518,6 +518,8 @@ all six passed with the same latency and workload.
 | `release2/` | Release 2.0: RTL, model, bench, flow and constraint patches, the memory test controller and the bench's macro model, its make include, the broadcast picture and the earlier releases' checksums |
 | `grade160/` | Release 2.0-160: constraint and flow patches, design description, make include and the checksums of releases 1.0, 1.1 and 2.0 |
 | `release21/` | Release 2.1-160: RTL and flow patches, the flow's gate slack report, faults of the gates, design description, make include and the checksums of releases 1.0, 1.1, 2.0 and 2.0-160 |
+| `release211/` | Release 2.1.1-160: the views' scripts per mode and corner, the comparison with flat timing, make include and the checksums of releases 1.0 to 2.1-160 |
+| `release22/` | Release 2.2-160: RTL and flow patches, the area, outline, routed-area, pin-table and hand-off scripts, unit benches beside release 2.1-160's units, the fault of the mapper, design description, gate duty table, the routed-area check's reference figures, make include and the checksums of releases 1.0 to 2.1-160 |
 | `checks/` | Own checks: floorplan and scan targets, clocks, utilization, pins, TopMetal2, scan shift, reset, unit benches and clock gate duty of release 2.1-160, and the power breakdown by class and unit |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, integration notes, design review, release notes and the plans of each release |
