@@ -82,15 +82,17 @@ R22_ROUTED = $(R22_DIR)/$(REVISION)/9_final.odb
 R22_GDS = $(R22_DIR)/$(REVISION)/fleurance.gds
 
 # Hand-off views
-# The views' titles name the release. Besides LEF, the six Liberty views and
-# the pin list, the release hands off the GDS, the final netlist, the nominal
-# extraction (the corners scale its capacitance) and both modes' constraints,
-# written by the hand-off script; the large ones go compressed.
+# The views' titles name the release. The committed views are LEF, the six
+# Liberty views, the pin list and both modes' constraints. The hand-off script
+# also writes the GDS, the final netlist and the nominal extraction (the
+# corners scale its capacitance), compressed. These three are not committed,
+# and make handoff-sums holds them by their sums.
 R22_CORNERS := slow typical fast
 R22_MODES := func shift
 R22_VIEWS = $(R22_DIR)/$(REVISION)/views
 R22_LIBS := $(foreach mode,$(R22_MODES),$(foreach corner,$(R22_CORNERS),fleurance_$(mode)_$(corner).lib))
-R22_FILES := fleurance.gds.gz fleurance.v.gz fleurance.spef.gz fleurance_func.sdc fleurance_shift.sdc
+R22_FILES := fleurance_func.sdc fleurance_shift.sdc
+R22_HELD := fleurance.gds.gz fleurance.v.gz fleurance.spef.gz
 HANDOFF_DIR := handoff/2.2-160/$(REVISION)
 HANDOFF_VIEWS := fleurance.lef $(R22_LIBS) fleurance_pins.txt $(R22_FILES)
 HANDOFF_BUILT := $(R22_DIR)/$(REVISION)/handoff
@@ -130,6 +132,8 @@ $(HANDOFF_BUILT)/fleurance.v.gz $(HANDOFF_BUILT)/fleurance_func.sdc $(HANDOFF_BU
 $(HANDOFF_BUILT)/fleurance.spef.gz: $(R22_ROUTED) release22/checks/handoff_files.py
 	@mkdir -p $(@D)
 	python3 release22/checks/handoff_files.py --revision $(REVISION) --release 2.2-160 $(VIEWS)/fleurance_typical.spef $@
+
+handoff: $(addprefix $(HANDOFF_BUILT)/,$(R22_HELD))
 
 views: $(addprefix $(R22_VIEWS)/,$(R22_LIBS))
 
@@ -294,6 +298,20 @@ releases-rebuilt:
 	    echo "releases-rebuilt: release 2.1.1-160's $$rev views equal the committed ones"; \
 	done
 
+# Layout files held by their sums
+# Both revisions' GDS, final netlist and extraction are built again and
+# compared with the sums of the files that the release first committed,
+# which run r34 rebuilt byte for byte. Later releases' runs call this target
+# too.
+HANDOFF_SUMS := release22/handoff.sha256
+HANDOFF_HELD_BUILT := $(foreach rev,base shrink,$(addprefix $(R22_DIR)/$(rev)/handoff/,$(R22_HELD)))
+
+handoff-sums:
+	@for rev in base shrink; do \
+	    $(MAKE) --no-print-directory RELEASE=2.2-160 REVISION=$$rev handoff || exit 1; \
+	done
+	python3 checks/release_sums.py $(HANDOFF_SUMS) $(HANDOFF_HELD_BUILT)
+
 # Function runs of the earlier releases
 # Their sources are held by the checksums above, so their bench, coverage and
 # mutant runs, lane benches and unit checks run in the release run, not in CI.
@@ -305,7 +323,7 @@ equiv-units-2.1-160:
 
 SIGNOFF_EXTRAS := routed-area-base routed-area-shrink mbist-power-base mbist-power-shrink gate-duty \
     view-compare-base view-compare-shrink mbist-xcheck-final-base mbist-xcheck-final-shrink \
-    period-check releases-rebuilt $(EARLIER_FUNCTION)
+    period-check releases-rebuilt handoff-sums $(EARLIER_FUNCTION)
 
 # Worst paths at every corner in both modes, for the run record
 PATH_REPORTS = $(foreach check,setup hold,$(foreach mode,func shift,$(foreach corner,$(R22_CORNERS),$(check)-$(mode)-$(corner))))

@@ -67,12 +67,14 @@ command = "make RELEASE=2.2-160 REVISION=base view-compare-func-slow"
 says = "view compare: FAIL"
 
 # Hand-off views
-# The committed LEF, six Liberty views, pin list, GDS, netlist, extractions
-# and constraints of each revision must equal the ones that the run has just
-# built.
+# The committed LEF, six Liberty views, pin list and two SDC files of each
+# revision must equal the ones that the run has just built. The GDS, netlist
+# and extraction are built beside them but not committed. Their sums stand in
+# release22/handoff.sha256, and make handoff-sums compares them. The pattern
+# leaves out those compressed files.
 [[rebuilt]]
 committed = "handoff/2.2-160/$revision/*"
-built = "build/v2.2-160/$revision/handoff/*"
+built = "build/v2.2-160/$revision/handoff/*[!z]"
 
 [[mode]]
 name = "func"
