@@ -75,128 +75,10 @@ $(OUTLINE_AREA): $(SYNTH_DIR)/fleurance.v $(FLOW_DIR)/settings.tcl release22/che
 	python3 release22/checks/outline_size.py $(SYNTH_DIR)/fleurance.v --settings $(FLOW_DIR)/settings.tcl \
 	    --lef $(STDCELL_LEF) $(MACRO_LEF) --out $@
 
-# Routed layout of a revision
-# The build's own names for these are set after this file is read, so the
-# rules below name the files themselves.
-R22_ROUTED = $(R22_DIR)/$(REVISION)/9_final.odb
-R22_GDS = $(R22_DIR)/$(REVISION)/fleurance.gds
-
 # Hand-off views
-# The views' titles name the release. The committed views are LEF, the six
-# Liberty views, the pin list and both modes' constraints. The hand-off script
-# also writes the GDS, the final netlist and the nominal extraction (the
-# corners scale its capacitance), compressed. These three are not committed,
-# and make handoff-sums holds them by their sums.
-R22_CORNERS := slow typical fast
-R22_MODES := func shift
-R22_VIEWS = $(R22_DIR)/$(REVISION)/views
-R22_LIBS := $(foreach mode,$(R22_MODES),$(foreach corner,$(R22_CORNERS),fleurance_$(mode)_$(corner).lib))
-R22_FILES := fleurance_func.sdc fleurance_shift.sdc
-R22_HELD := fleurance.gds.gz fleurance.v.gz fleurance.spef.gz
-HANDOFF_DIR := handoff/2.2-160/$(REVISION)
-HANDOFF_VIEWS := fleurance.lef $(R22_LIBS) fleurance_pins.txt $(R22_FILES)
-HANDOFF_BUILT := $(R22_DIR)/$(REVISION)/handoff
-HANDOFF_RETITLE = @case $@ in *.gz) ;; *) sed -i '1s/$(REVISION) revision, /$(REVISION) revision, release 2.2-160, /; 1s/make handoff REVISION=/make handoff RELEASE=2.2-160 REVISION=/' $@ ;; esac
-
-# Timing view of one mode at one corner
-# The model is written with the corner alone loaded, then its clock-to-output
-# arcs take the constraints' derates and its checks their timed values, by
-# release 2.1.1-160's view scripts.
-# The mode views stand beside the build's own views of each corner, so the
-# rule names its six targets.
-$(addprefix $(R22_VIEWS)/,$(R22_LIBS)): $(R22_VIEWS)/fleurance_%.lib: $(R22_ROUTED) release211/flow/liberty.tcl release211/flow/liberty_fix.py \
-    $(FLOW_DIR)/scenes.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
-	@mkdir -p $(@D)
-	@echo "views: Liberty of $* for the $(REVISION) revision"
-	@set -- $(subst _, ,$*); MODE=$$1 CORNER=$$2 REVISION=$(REVISION) VIEWS_OUT=$(@D) FLOW_DIR=$(FLOW_DIR) \
-	    $(call PNR_LOGGED,$(@D)/liberty_$*.log,release211/flow/liberty.tcl) > /dev/null 2>&1 \
-	    || { tail -20 $(@D)/liberty_$*.log >&2; echo "views: Liberty $* failed" >&2; exit 1; }
-	python3 release211/flow/liberty_fix.py $(@D)/fleurance_$*.model.lib --points $(@D)/fleurance_$*.points \
-	    --sdc $(@D)/fleurance_$*.sdc --out $@
-
-$(addprefix $(HANDOFF_BUILT)/,$(R22_LIBS)): $(HANDOFF_BUILT)/fleurance_%.lib: $(R22_VIEWS)/fleurance_%.lib $(FLOW_DIR)/handoff.tcl
-	@mkdir -p $(@D)
-	@tclsh $(FLOW_DIR)/handoff.tcl $(REVISION) $< $@
-	$(HANDOFF_RETITLE)
-
-# Layout files for the chip
-$(HANDOFF_BUILT)/fleurance.gds.gz: $(R22_GDS) release22/checks/handoff_files.py
-	@mkdir -p $(@D)
-	python3 release22/checks/handoff_files.py --revision $(REVISION) --release 2.2-160 $< $@
-
-$(HANDOFF_BUILT)/fleurance.v.gz $(HANDOFF_BUILT)/fleurance_func.sdc $(HANDOFF_BUILT)/fleurance_shift.sdc: \
-    $(HANDOFF_BUILT)/%: $(R22_ROUTED) release22/checks/handoff_files.py
-	@mkdir -p $(@D)
-	python3 release22/checks/handoff_files.py --revision $(REVISION) --release 2.2-160 $(VIEWS)/$(patsubst %.gz,%,$*) $@
-
-$(HANDOFF_BUILT)/fleurance.spef.gz: $(R22_ROUTED) release22/checks/handoff_files.py
-	@mkdir -p $(@D)
-	python3 release22/checks/handoff_files.py --revision $(REVISION) --release 2.2-160 $(VIEWS)/fleurance_typical.spef $@
-
-handoff: $(addprefix $(HANDOFF_BUILT)/,$(R22_HELD))
-
-views: $(addprefix $(R22_VIEWS)/,$(R22_LIBS))
-
-.SECONDARY: $(addprefix $(R22_VIEWS)/,$(R22_LIBS))
-
-# Comparison with flat timing
-# Release 2.1.1-160's harness and scripts time the block twice, as its views
-# and flat with its final netlist and extraction.
-COMPARE_DIR = $(R22_DIR)/$(REVISION)/compare
-COMPARE_SCENES := $(foreach mode,$(R22_MODES),$(foreach corner,$(R22_CORNERS),$(mode)_$(corner)))
-COMPARE_ENV = COMPARE_DIR=$(COMPARE_DIR) COMPARE_LATENCY=$(COMPARE_DIR)/latency.txt FLOW_DIR=$(FLOW_DIR) REVISION=$(REVISION)
-
-$(COMPARE_DIR)/harness.v: $(R22_ROUTED) release211/compare/harness.py
-	@mkdir -p $(@D)
-	python3 release211/compare/harness.py $(VIEWS)/fleurance.v --clocks clk_core cfg_clk --held scan_en test_mode \
-	    --cfg-domain 's_axi_.*' rst_cfg_n --out $@ --pairs-out $(COMPARE_DIR)/pairs.txt
-
-$(COMPARE_DIR)/harness_%.spef: $(R22_ROUTED) $(COMPARE_DIR)/harness.v release211/compare/harness_spef.py
-	python3 release211/compare/harness_spef.py $(VIEWS)/fleurance_$*.spef --pairs $(COMPARE_DIR)/pairs.txt \
-	    --contexts strong weak --joined clk_core cfg_clk --held scan_en test_mode --out $@
-
-$(COMPARE_DIR)/flat.txt: $(COMPARE_DIR)/harness.v $(foreach corner,$(R22_CORNERS),$(COMPARE_DIR)/harness_$(corner).spef) \
-    release211/compare/compare.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
-	@echo "view compare: flat run of the $(REVISION) revision, log in $@.log"
-	@$(COMPARE_ENV) COMPARE_RUN=flat COMPARE_MODES="$(R22_MODES)" COMPARE_CORNERS="$(R22_CORNERS)" COMPARE_VIEWS=$(VIEWS) \
-	    COMPARE_OUT=$@ $(call PNR_LOGGED,$@.log,release211/compare/compare.tcl) > /dev/null 2>&1 \
-	    || { tail -20 $@.log >&2; echo "view compare: flat run failed" >&2; exit 1; }
-
-$(COMPARE_DIR)/view_%.txt: $(COMPARE_DIR)/flat.txt $(foreach corner,$(R22_CORNERS),$(R22_VIEWS)/fleurance_%_$(corner).lib)
-	@echo "view compare: $* views of the $(REVISION) revision, log in $@.log"
-	@$(COMPARE_ENV) COMPARE_RUN=view COMPARE_MODES=$* COMPARE_CORNERS="$(R22_CORNERS)" COMPARE_VIEWS=$(R22_VIEWS) \
-	    COMPARE_OUT=$@ $(call PNR_LOGGED,$@.log,release211/compare/compare.tcl) > /dev/null 2>&1 \
-	    || { tail -20 $@.log >&2; echo "view compare: $* view run failed" >&2; exit 1; }
-
-view-compare: $(COMPARE_DIR)/flat.txt $(foreach mode,$(R22_MODES),$(COMPARE_DIR)/view_$(mode).txt)
-	python3 release211/compare/compare.py --revision $(REVISION) --flat $(COMPARE_DIR)/flat.txt \
-	    --view $(foreach mode,$(R22_MODES),$(COMPARE_DIR)/view_$(mode).txt) --pairs $(COMPARE_DIR)/pairs.txt \
-	    --scenes $(COMPARE_SCENES) --lacks release211/compare/lacks.txt --misses release211/compare/misses.txt \
-	    --out $(COMPARE_DIR)/report.txt
-
-view-compare-%:
-	$(MAKE) --no-print-directory RELEASE=2.2-160 REVISION=$* view-compare
-
-# One view against flat timing
-# The comparison's fault rewrites the slow functional view and compares that
-# view alone, from the files that the fault names, without remaking them.
-view-compare-func-slow:
-	@mkdir -p $(COMPARE_DIR)/func_slow
-	python3 release211/compare/harness.py $(VIEWS)/fleurance.v --clocks clk_core cfg_clk --held scan_en test_mode \
-	    --cfg-domain 's_axi_.*' rst_cfg_n --out $(COMPARE_DIR)/func_slow/harness.v --pairs-out $(COMPARE_DIR)/func_slow/pairs.txt
-	python3 release211/compare/harness_spef.py $(VIEWS)/fleurance_slow.spef --pairs $(COMPARE_DIR)/func_slow/pairs.txt \
-	    --contexts strong weak --joined clk_core cfg_clk --held scan_en test_mode --out $(COMPARE_DIR)/func_slow/harness_slow.spef
-	@for run in flat view; do \
-	    views=$(VIEWS); [ $$run = view ] && views=$(R22_VIEWS); \
-	    COMPARE_DIR=$(COMPARE_DIR)/func_slow COMPARE_LATENCY=$(COMPARE_DIR)/func_slow/latency.txt FLOW_DIR=$(FLOW_DIR) \
-	    REVISION=$(REVISION) COMPARE_MODES=func COMPARE_CORNERS=slow COMPARE_RUN=$$run COMPARE_VIEWS=$$views \
-	    COMPARE_OUT=$(COMPARE_DIR)/func_slow/$$run.txt \
-	    $(call PNR_LOGGED,$(COMPARE_DIR)/func_slow/$$run.log,release211/compare/compare.tcl) > /dev/null 2>&1 \
-	    || { tail -20 $(COMPARE_DIR)/func_slow/$$run.log >&2; echo "view compare: $$run run failed" >&2; exit 1; }; \
-	done
-	python3 release211/compare/compare.py --revision $(REVISION) --flat $(COMPARE_DIR)/func_slow/flat.txt \
-	    --view $(COMPARE_DIR)/func_slow/view.txt --pairs $(COMPARE_DIR)/func_slow/pairs.txt --scenes func_slow \
-	    --lacks release211/compare/lacks.txt --misses release211/compare/misses.txt --out $(COMPARE_DIR)/func_slow/report.txt
+VIEW_RELEASE := 2.2-160
+VIEW_DIR := $(R22_DIR)
+include release22/views.mk
 
 # Sign-off inputs
 # The frozen check compares the block's ports and pin order with release
@@ -242,7 +124,7 @@ GATE_DUTY_TABLE := release22/gate_duty.txt
 # synthesis drops and the layout's repair puts back count as no saving.
 ROUTED_AREA_REFERENCE := release22/area_reference.txt
 
-routed-area: $(R22_ROUTED)
+routed-area: $(VIEW_ROUTED)
 	python3 release22/checks/routed_area.py --revision $(REVISION) --reference $(ROUTED_AREA_REFERENCE) \
 	    --scan $(R22_DIR)/base/fleurance_scan.v --routed $(LAYOUT_DIR)/9_final.def \
 	    --lef $(STDCELL_LEF) $(MACRO_LEF)
@@ -304,7 +186,7 @@ releases-rebuilt:
 # which run r34 rebuilt byte for byte. Later releases' runs call this target
 # too.
 HANDOFF_SUMS := release22/handoff.sha256
-HANDOFF_HELD_BUILT := $(foreach rev,base shrink,$(addprefix $(R22_DIR)/$(rev)/handoff/,$(R22_HELD)))
+HANDOFF_HELD_BUILT := $(foreach rev,base shrink,$(addprefix $(R22_DIR)/$(rev)/handoff/,$(VIEW_HELD)))
 
 handoff-sums:
 	@for rev in base shrink; do \
@@ -326,7 +208,7 @@ SIGNOFF_EXTRAS := routed-area-base routed-area-shrink mbist-power-base mbist-pow
     period-check releases-rebuilt handoff-sums $(EARLIER_FUNCTION)
 
 # Worst paths at every corner in both modes, for the run record
-PATH_REPORTS = $(foreach check,setup hold,$(foreach mode,func shift,$(foreach corner,$(R22_CORNERS),$(check)-$(mode)-$(corner))))
+PATH_REPORTS = $(foreach check,setup hold,$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(check)-$(mode)-$(corner))))
 
 # Setup and hold slack at every clock gate's enable, for the run record
 gate-slack: $(LAYOUT_DIR)/9_final.odb $(LAYOUT_DIR)/views/fleurance_slow.lib

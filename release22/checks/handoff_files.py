@@ -42,7 +42,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write one layout file of the hand-off.")
     parser.add_argument("source", help="built file")
     parser.add_argument("target", help="hand-off file")
-    parser.add_argument("--revision", required=True, choices=["base", "shrink"])
+    parser.add_argument("--revision", required=True, choices=["base", "shrink", "tall"])
     parser.add_argument("--release", required=True)
     args = parser.parse_args()
 
