@@ -31,6 +31,8 @@ CONSTRAINTS_DIR := constraints
 CHECKS_SRC := checks
 PICTURE_PREFIX := doc/layout_
 SIGNOFF_EXTRAS :=
+SIGNOFF_REVISIONS := base shrink
+SIGNOFF_PIN_COMPARE := pin-compare
 POWER_TOML = signoff/power-$(REVISION).toml
 LAYOUT_KIND := full
 
@@ -45,10 +47,12 @@ LAYOUT_KIND := full
 # Release 2.1.1-160 hands off release 2.1-160's layouts with timing views of
 # both modes, compared with flat timing (see release211/release.mk). Release
 # 2.2-160 recovers the grade's area and closes both revisions in outlines
-# sized again from its smaller scan netlist (see release22/release.mk). Each
-# is built under build/vRELEASE. The newest release is the default.
-RELEASES := 1.0 1.1 2.0 2.0-160 2.1-160 2.1.1-160 2.2-160
-RELEASE ?= 2.2-160
+# sized again from its smaller scan netlist (see release22/release.mk).
+# Release 2.2.1-160 places release 2.2-160's netlist in a tall outline as a
+# third revision, tall (see release221/release.mk). Each is built under
+# build/vRELEASE. The newest release is the default.
+RELEASES := 1.0 1.1 2.0 2.0-160 2.1-160 2.1.1-160 2.2-160 2.2.1-160
+RELEASE ?= 2.2.1-160
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error RELEASE must be one of $(RELEASES), not '$(RELEASE)')
 endif
@@ -75,6 +79,9 @@ include release211/release.mk
 endif
 ifeq ($(RELEASE),2.2-160)
 include release22/release.mk
+endif
+ifeq ($(RELEASE),2.2.1-160)
+include release221/release.mk
 endif
 
 .DELETE_ON_ERROR:
@@ -328,12 +335,16 @@ signoff-revision:
 	test $$failed -eq 0
 
 # Both revisions, then the pin comparison between them
-# A release may add checks of its own after these.
+# A release may sign off other revisions, and add checks of its own after
+# these.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory RELEASE=$(RELEASE) REVISION=base signoff-revision || status=1; \
-	$(MAKE) --no-print-directory RELEASE=$(RELEASE) REVISION=shrink signoff-revision || status=1; \
-	$(MAKE) --no-print-directory RELEASE=$(RELEASE) pin-compare || status=1; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	    $(MAKE) --no-print-directory RELEASE=$(RELEASE) REVISION=$$revision signoff-revision || status=1; \
+	done; \
+	for check in $(SIGNOFF_PIN_COMPARE); do \
+	    $(MAKE) --no-print-directory RELEASE=$(RELEASE) $$check || status=1; \
+	done; \
 	for extra in $(SIGNOFF_EXTRAS); do \
 	    echo "signoff: $$extra of release $(RELEASE)"; \
 	    if $(MAKE) --no-print-directory RELEASE=$(RELEASE) $$extra; then \
@@ -367,20 +378,27 @@ endif
 
 # Continuous integration
 # Every check runs even after one has failed, and the last line counts them.
-# CI runs the newest release's function sign-off, unit benches, lane bench,
-# gate duty, synthesis and placed layout with their checks, release 1.0's
+# CI runs release 2.2-160's function sign-off, unit benches, lane bench, gate
+# duty, synthesis and placed base layout with their checks, the tall
+# revision's placed layout with its checks and scan shift, release 1.0's
 # lane bench and every release's period check. The earlier releases' function
 # runs, whose sources the release run holds by checksum, run in the release
 # run (make signoff).
+CI_RELEASE := 2.2-160
 CI_CHECKS := signoff-function-2.2-160 bench-lanes16 bench-lanes16-2.2-160 units-2.2-160 gate-duty \
     period-check mbist-xcheck-rtl \
-    synth layout equiv early floorplan-check xcheck scan-shift sram-map
+    synth layout equiv early floorplan-check xcheck scan-shift sram-map \
+    tall-layout tall-equiv tall-early tall-floorplan-check tall-scan-shift-tall
+
+# Steps of the tall revision of release 2.2.1-160
+tall-%:
+	$(MAKE) --no-print-directory RELEASE=2.2.1-160 REVISION=tall $*
 
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \
 	for check in $(CI_CHECKS); do \
 	    echo "ci: $$check"; \
-	    if $(MAKE) --no-print-directory $$check; then \
+	    if $(MAKE) --no-print-directory RELEASE=$(CI_RELEASE) $$check; then \
 	        passed=$$((passed + 1)); echo "ci: PASS $$check"; \
 	    else \
 	        failed=$$((failed + 1)); echo "ci: FAIL $$check"; \
