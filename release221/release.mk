@@ -166,6 +166,18 @@ SIGNOFF_EXTRAS := mbist-power gate-duty view-compare mbist-xcheck-final handoff-
 # Worst paths at every corner in both modes, for the run record
 PATH_REPORTS = $(foreach check,setup hold,$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(check)-$(mode)-$(corner))))
 
+# Floorplan check of the placed DEF as it stands
+# The floorplan's fault moves pins in the DEF and checks it without remaking
+# the layout.
+floorplan-check-def:
+	REVISION=$(REVISION) PLACED_DEF=$(PLACED_DEF) $(PNR) $(CHECKS_SRC)/floorplan_check.tcl
+
 # Scan shift through the revision's own chains
 scan-shift-tall: $(LAYOUT_DIR)/4_scan.odb
 	$(SCAN_SHIFT) $(LAYOUT_DIR)/fleurance_scan.v --work $(CHECKS_DIR)/scan_shift
+
+# Pin positions of the tall revision, for the integration notes, from the
+# committed pin lists
+pin-table:
+	python3 release221/checks/pin_table.py --tall handoff/2.2.1-160/tall/fleurance_pins.txt \
+	    --base handoff/2.2-160/base/fleurance_pins.txt --out doc/pins_2.2.1-160.rst
