@@ -233,3 +233,20 @@ fleurance-shrink-2.2-160,slot_cycles_over_nominal,1.00085
 fleurance-shrink-2.2-160,synth_cells,34431
 fleurance-shrink-2.2-160,timed_endpoints,40847
 fleurance-shrink-2.2-160,wire_length_um,4.20388e+06
+fleurance-tall-2.2.1-160,bench_lanes,32
+fleurance-tall-2.2.1-160,bench_mbist_cycles,51244
+fleurance-tall-2.2.1-160,bench_slot_cycles,30746
+fleurance-tall-2.2.1-160,cell_area_um2,945036
+fleurance-tall-2.2.1-160,core_area_um2,2.8411e+06
+fleurance-tall-2.2.1-160,die_area_um2,2.91374e+06
+fleurance-tall-2.2.1-160,excepted_endpoints,1250
+fleurance-tall-2.2.1-160,exceptions,9
+fleurance-tall-2.2.1-160,hold_slack_ns,0.065602
+fleurance-tall-2.2.1-160,max_delays_ns,27.415
+fleurance-tall-2.2.1-160,period_ns,6.25
+fleurance-tall-2.2.1-160,power_mw,137.739
+fleurance-tall-2.2.1-160,setup_slack_ns,0.101446
+fleurance-tall-2.2.1-160,slot_cycles_over_nominal,1.00085
+fleurance-tall-2.2.1-160,synth_cells,34431
+fleurance-tall-2.2.1-160,timed_endpoints,40845
+fleurance-tall-2.2.1-160,wire_length_um,4.23586e+06
