@@ -18,6 +18,7 @@ PERIOD_BENCHES_2.2-160 := $(sort $(wildcard release22/checks/*_tb.sv))
 PERIOD_BENCHES_2.2.1-160 := $(PERIOD_BENCHES_2.2-160)
 
 PERIOD_BENCHES = $(CHECKS_SRC)/reset_xcheck_tb.sv $(PERIOD_BENCHES_$(RELEASE))
+PERIOD_SDC ?= $(CONSTRAINTS_DIR)/func.sdc
 
 .PHONY: period-check period-check-release
 
@@ -36,5 +37,5 @@ period-check:
 	test $$failed -eq 0
 
 period-check-release: release-sources
-	python3 checks/period_check.py --design '$(PERIOD_DESIGN_$(RELEASE))' --sdc $(CONSTRAINTS_DIR)/func.sdc \
+	python3 checks/period_check.py --design '$(PERIOD_DESIGN_$(RELEASE))' --sdc $(PERIOD_SDC) \
 	    $(addprefix --bench ,$(PERIOD_BENCHES))

@@ -116,6 +116,9 @@ GATE_DUTY_RELEASE := 2.2.1-160
 GATE_DUTY_DESIGN := release221/design.json
 GATE_DUTY_TABLE := release22/gate_duty.txt
 
+# Period check on the revision's own copy of the constraints
+PERIOD_SDC := $(R221_DIR)/constraints/func.sdc
+
 # Earlier releases, rebuilt
 # Each earlier release's routed DEF and GDS are built from this checkout and
 # compared with the checksums of its release run. Release 2.1.1-160's views
