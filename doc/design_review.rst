@@ -11,8 +11,10 @@ and the block was built. Rows U1 to U14, in their own table below, were found
 in the plan of release 1.1, rows V1 onward in that of release 2.0, rows
 G1 to G5 and W1 to W13 in the job and the timing plan of the 160 MHz grade,
 rows P1 to P5, Y1 to Y6 and H1 in the power recovery of release 2.1-160,
-rows K1 to K6 and Q1 to Q3 in the hand-off views of release 2.1.1-160, and
-rows A1 to A5 and Z1 to Z4 in the area recovery of release 2.2-160.
+rows K1 to K6 and Q1 to Q3 in the hand-off views of release 2.1.1-160,
+rows A1 to A5 and Z1 to Z4 in the area recovery of release 2.2-160, and
+rows T1 to T5, H1 and H2 of the table of release 2.2.1-160 in its tall
+revision.
 Where no fix was needed, the row says why.
 
 A bench run is named by its plusargs, as the sign-off command names it
@@ -1319,3 +1321,94 @@ r31 to r34 are the release's record.
        Release 2.1.1-160's rules are left as released: its release run
        builds its views after the layouts that ``releases-rebuilt`` makes.
      - Run r34, a clean clone
+
+Release 2.2.1-160
+-----------------
+
+Rows T1 to T5, H1 and H2 of this table are the cases of the tall revision's
+job that were worked before the job was filed: the wire from the selections
+to the farthest bank, the macros' orientation, release 2.2-160's committed
+layout files, the form of the bench fault, the start of the frozen check,
+and two gaps in release 2.2-160's record. Their names repeat those of
+earlier tables and stand for this table alone. Runs r35 to r37 are the
+release's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The tall core is 1,506 um wide, so the macros stand in one column
+       1,780 um high. With the writer's and the drain's selection and
+       the memory test's compare at the south pins, the farthest bank
+       register lies about 2.5 mm from them, against 1.9 mm in the base
+       revision, and the memory test compare and the crossbar miss setup
+       with no register to add.
+     - high
+     - Taken. A fence beside the column at mid-height holds the drain's
+       selection, read counters and beat issue, the writer's row selection
+       and the memory test; the drain's output and skid registers stay at
+       the chip bus pins. The farthest bank register lies 1.85 mm from the
+       drain's selection, 1.84 mm from the memory test and 1.88 mm from the
+       writer's row selection. The specification's Tall revision paths give
+       the crossbar and the compare with their wires.
+     - Run r35 (without the fence, 2.3 mm and the drain's selection at the
+       column's foot); run r36: crossbar +0.059 ns, memory test +0.094 ns
+       at the slow corner
+   * - T2
+     - The macro LEF allows R90, and a rotated macro turns its Metal4
+       supply pins parallel to the grid's Metal5 stripes, which then never
+       join them.
+     - high
+     - Taken. The floorplan places the column's macros R0 or MX from the
+       arrangement; the floorplan check holds every macro to R0 or MX, one
+       x and a pin edge that faces a channel.
+     - The floorplan check in CI (``make tall-floorplan-check``); the
+       sign-off's grid check, run r36
+   * - T3
+     - Release 2.2-160 is to stay byte for byte with its committed hand-off
+       files while its GDS, netlist and extraction leave the tree.
+     - medium
+     - Taken. ``release22/handoff.sha256`` holds the sums of the six files,
+       equal to those of the files removed; ``make RELEASE=2.2-160
+       handoff-sums`` builds them and compares; the comment on the
+       ``[[rebuilt]]`` entry says so, and its pattern leaves the compressed
+       files out.
+     - The release run r37; a changed digest fails the target
+   * - T4
+     - A bench fault written as a command would be a project script that
+       runs the bench, a wrapper of a sign-off check.
+     - medium
+     - Taken. ``sttd_mask_one_early`` is a patch with ``fails = "bench"``.
+     - The sign-off's faults check, run r36
+   * - T5
+     - A ``[frozen]`` start in release 2.2-160's base DEF needs another
+       revision's layout, so the tall revision signed off alone from a clean
+       checkout fails.
+     - medium
+     - Taken. ``[frozen]`` starts from the tall revision's copy of release
+       2.2-160's synthesized netlist, which the layout reads, and keeps
+       ``ports`` alone, with its reason.
+     - The sign-off's frozen check, run r36; the release run r37 signs off
+       the tall revision before it builds any other layout
+   * - H1
+     - ``handoff/2.2-160`` committed each revision's GDS, final netlist
+       and extraction, which the requirements keep out of the tree.
+     - medium
+     - Taken. They are removed and held by their sums (row T3); the tall
+       revision builds the same three files by ``make handoff`` and holds
+       them by ``release221/handoff.sha256``.
+     - ``make handoff-sums`` of both releases in the release run r37
+   * - H2
+     - Release 2.2-160's routed-area miss was listed in the README and the
+       release notes alone.
+     - low
+     - Taken. ``signoff/pending`` lists it for each revision with its
+       figure and cause, under keys without a colon, as the project's own
+       rows.
+     - ``signoff/pending``; run r37 records what the release bars say

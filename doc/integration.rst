@@ -7,8 +7,10 @@ edge, sends chips to the TX combiner on its east edge, gets its clocks, resets,
 slot strobe and scan signals on its south edge and is configured over
 AXI4-Lite on its north edge. It comes in two revisions from one scan-inserted
 netlist. The base revision is the full outline, and the shrink revision gives
-up a strip on the north edge for the HS-DSCH encoder above it. The ports and
-registers are specified in Fleurance-DCA interface, and the outline and its
+up a strip on the north edge for the HS-DSCH encoder above it. Release
+2.2.1-160 adds a third revision, tall, in an outline taller than wide with
+its pins on other edges (see `Release 2.2.1-160`_). The ports and registers
+are specified in Fleurance-DCA interface, and the outline and its
 arithmetic in Fleurance-DCA specification, section Floorplan.
 
 Every figure below comes from run r10, the sign-off run of commit
@@ -60,7 +62,9 @@ You deliver two clocks. ``clk_core`` runs at 140 MHz, or at 160 MHz in the
 second rising edge of ``clk_core``. The ``cfg_clk`` port must get the divided
 clock itself, not ``clk_core`` with an enable, because the block times the
 paths between the two as synchronous ones and has no synchronizer between
-them. Both clock ports are at the south centre.
+them. Both clock ports are at the south centre in the base and shrink
+revisions. In the tall revision they stand on the east edge, 4.20 um apart
+in the mouth of ``channel_4`` (see `Release 2.2.1-160`_).
 
 The chip balances every baseband block to an insertion delay of 3.0 ns at the
 slow corner. The port budgets below count from the mean arrival of the
@@ -122,10 +126,15 @@ clock's mean arrival at every corner (the clock check of ``make signoff``).
      - 1.80, 1.10, 0.69
      - 1.75, 1.07, 0.70
      - 1.20, 1.25
+   * - 2.2.1-160, tall
+     - 2.09, 1.28, 0.81
+     - 2.15, 1.34, 0.89
+     - 0.91, 0.85
 
 Each figure is the clock check's mean over the registers of the rising-edge
 arrival, taken midway between early and late, on the release's layouts
-rebuilt byte for byte. The figures include the
+rebuilt byte for byte (the tall revision's on the layouts of its closing
+run r36). The figures include the
 ``sg13g2_buf_4`` at the port; where your last buffer differs, its delay into
 the block's port net differs by the same amount. Release 1.0's figures as
 first published (1.74 ns base and 1.83 ns shrink for ``clk_core`` at the
@@ -359,6 +368,154 @@ the scan patterns cannot control, so your pattern generator must treat it as
 unknown. Releases 1.0 and 1.1 have no memory test: their BIST ports are tied
 inactive, and the memories are reached only through the function.
 
+Release 2.2.1-160
+-----------------
+
+Release 2.2.1-160 adds a third revision, tall, for a derivative chip whose
+slot puts the TX combiner to the south of the block and the MAC scheduler
+to the north. It places release 2.2-160's synthesized netlist, unchanged, in
+an outline taller than wide. Function, registers, ID (0x0002_0020), ports,
+latency, throughput, port budgets and the 160 MHz clocks are release
+2.2-160's. The layout, the scan chains and every view are the tall
+revision's own, so a chip takes it as a new block. Release 2.2-160's base
+and shrink revisions stay as released. The LEF, the six Liberty views, the
+pin list and both modes' constraints stand under
+``handoff/2.2.1-160/tall``, and ``make RELEASE=2.2.1-160 handoff`` builds
+the GDS, the final netlist and its extraction under
+``build/v2.2.1-160/tall/handoff``, which ``make RELEASE=2.2.1-160
+handoff-sums`` compares with the sums in ``release221/handoff.sha256``. The
+figures of this section come from run r36 (the layouts of commit bf51874)
+unless another run is named. Fleurance-DCA specification, section Tall
+revision, gives the floorplan and its arithmetic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tall
+     - Base 2.2-160 (run r33)
+   * - Die
+     - 1,526.40 um by 1,908.90 um
+     - 2,155.20 um by 1,357.02 um
+   * - Die area
+     - 2,913,745 um2 (goal 2,940,000 um2 at most)
+     - 2,924,650 um2
+   * - Core
+     - 1,506.24 um (3,138 sites) by 1,886.22 um (499 rows), height 1.252
+       times the width
+     - 2,135.04 um by 1,334.34 um
+   * - Core offset from the die's south-west corner
+     - 10.08 um east, 11.34 um north
+     - 10.08 um east, 11.34 um north
+   * - Utilization of the revision's own scan netlist
+     - 43.89% (837,912 um2)
+     - 43.71%
+
+The ten macros stand in one column of five back-to-back pairs against the
+east core edge, bank 0 at the south and bank 9 at the north. Between the
+pairs lie four channels (``channel_2`` to ``channel_5``), and a strip of 14
+rows at each end of the column (``channel_1`` and ``channel_6``). The logic
+region runs the core's height west of the column.
+
+Edges. Every pin stands on another edge than in release 2.2-160 and takes
+that edge's layer, so the chip's connections to the block must be planned
+again. The positions below are those of the committed pin list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Signals and placement
+     - Edge in release 2.2-160
+   * - North
+     - 74
+     - Metal4
+     - Descriptors (``desc_*``) over the logic region, 4.80 um apart, x
+       195.84 to 546.24 um
+     - West
+   * - South
+     - 266
+     - Metal4
+     - Chip bus and sideband (``chip_*``) under the logic region, 1.44 um
+       apart, x 180.00 to 561.60 um
+     - East
+   * - West
+     - 98
+     - Metal3
+     - AXI4-Lite (``s_axi_*``) at mid-height, y 750.54 to 1,158.36 um, in
+       channel order from the south (aw, w, b, ar, r)
+     - North
+   * - East
+     - 23
+     - Metal3
+     - ``slot_strobe``, ``rst_core_n``, ``test_mode``, ``clk_core``,
+       ``cfg_clk``, ``scan_en`` and ``rst_cfg_n`` from the south in
+       ``channel_4``, y 1,128.12 to 1,153.32 um. Scan chains 0 and 1 in
+       ``channel_2``, 2 and 3 in ``channel_3``, 4 and 5 in ``channel_4``,
+       6 and 7 in ``channel_5``
+     - South
+
+The macros close the east edge outside the channels, so every east pin
+stands in a channel's mouth. The position of every pin, with its edge in
+release 2.2-160, is tabled in `Pin positions of release 2.2.1-160`_,
+written by ``make RELEASE=2.2.1-160 pin-table`` from the committed pin
+lists.
+
+Clocks. By the rule of `Clocks`_: ``clk_core`` arrives on average at 2.09,
+1.28 and 0.81 ns at the slow, typical and fast corners, and ``cfg_clk`` at
+2.15, 1.34 and 0.89 ns. Your tree's share at the slow corner is 0.91 ns for
+``clk_core`` and 0.85 ns for ``cfg_clk``. The largest insertion at the slow
+corner is 2.22 ns (``clk_core``) and 2.18 ns (``cfg_clk``), and every
+register is within 0.15 ns of its clock's mean. The share is smaller than
+the base revision's 1.12 ns because the tree's root crosses ``channel_4``,
+784 um, from the east pins before it reaches the logic region. Seven
+buffers at the ``cfg_clk`` port lengthen its tree so that it ends with
+``clk_core``'s.
+
+Scan. The layout stitches the tall revision's own eight chains by location,
+in slices from south to north, and each chain starts and ends at the east
+edge near its pins. Six chains hold 1,167 flip-flops and two hold 1,166,
+9,334 in all, so one load takes 1,167 cycles of the scan clock. A buffer
+stands beside each scan pin inside the block. The chip's scan patterns must
+be generated for these chains, not for release 2.2-160's.
+
+Spare cells. The tall revision holds 38 spare groups of twelve cells each,
+with their ties. Twenty-four stand in the logic region in a grid of 3 by 8
+(``spare_logic_NN``), two in each channel and strip (``spare_channel_K_NN``,
+K from 1 to 6) and two beside ``cfg_regs`` (``spare_cfg_NN``). Every spare
+cell name still begins with ``spare_``, and the rules of `Spare cells`_
+apply.
+
+Supply and routing. The TopMetal1 straps keep the width, pitch and x
+positions of `Supply and IR drop`_ over the tall core's height: 20 VDD
+straps (k = 0 to 19) and 19 VSS straps (k = 0 to 18), as the committed LEF
+lists them. The IR analysis assumes the same TopMetal2 grid, counted from
+the block's south edge. Signals use Metal2 to Metal5, and the grid uses
+Metal5 over the macros and TopMetal1. TopMetal2 stays the chip's, and the
+TopMetal2 check passed.
+
+Views. The six Liberty views, the netlist, the extraction and the
+constraints are written as release 2.2-160's are (see `Release 2.2-160`_).
+Compared with flat timing in the harness (``make RELEASE=2.2.1-160
+view-compare``), in both modes, at every corner and in both contexts, the
+views' slack is within +2.5 / −4.9 ps of the flat slack at all 10,512
+pairs of port and check, with no listed miss.
+
+Power and timing. At the workload the block draws 137.74 mW at the typical
+corner, under the 143 mW budget, with a static IR drop of 1.56 mV (0.13%)
+on the worst rail. During one pass of the memory test it draws 32.86 mW
+with a drop of 0.82 mV. Setup slack is +0.101 ns (functional mode, slow
+corner) and hold slack +0.066 ns (fast corner, both modes). The port
+budgets of `Port budgets`_ are unchanged. The chip bus keeps its 3.6 ns,
+because the TX combiner still stands across a channel from the block.
+
+Pin positions of release 2.2.1-160
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: pins_2.2.1-160.rst
+
 Release 2.2-160
 ---------------
 
@@ -367,10 +524,13 @@ registers, ID (0x0002_0020), ports, latency, throughput and the 160 MHz
 clocks are release 2.1-160's; 387 flip-flops that held copies of other
 registers are gone (see Fleurance-DCA specification, section Outline of
 release 2.2-160), and both outlines were sized again from the smaller scan
-netlist. Everything that the chip takes is new: GDS, LEF, the six Liberty
-views, the pin list, the final netlist, its extraction and both modes'
-constraints stand under ``handoff/2.2-160/REVISION``. The figures of this
-section come from run r33 unless another run is named.
+netlist. Everything that the chip takes is new. The LEF, the six Liberty
+views, the pin list and both modes' constraints stand under
+``handoff/2.2-160/REVISION``, and ``make RELEASE=2.2-160 handoff`` builds
+the GDS, the final netlist and its extraction under
+``build/v2.2-160/REVISION/handoff``, which ``make RELEASE=2.2-160
+handoff-sums`` compares with the sums in ``release22/handoff.sha256``. The
+figures of this section come from run r33 unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -692,14 +852,17 @@ Hand-off views
 The views that you read without running the flow are committed for each
 revision and release: release 1.0's under ``handoff/REVISION``, and each
 later release's under ``handoff/RELEASE/REVISION`` (1.1, 2.0, 2.0-160,
-2.1-160 and 2.1.1-160). ``make handoff REVISION=base`` (or ``shrink``)
-writes release 2.1.1-160's under ``build/v2.1.1-160/REVISION/handoff`` from
-the routed layout, each with a first line that names the make target, and
-the sign-off run compares the committed copies with the ones just built;
-``RELEASE=...`` selects an earlier release. The other views are built only,
-by ``make views``, under ``build/v2.1-160/REVISION`` for releases 2.1-160 and
-2.1.1-160 (``build/vRELEASE/REVISION`` for the earlier ones,
-``build/REVISION`` for release 1.0).
+2.1-160, 2.1.1-160, 2.2-160 and 2.2.1-160). ``make RELEASE=2.1.1-160
+handoff REVISION=base`` (or ``shrink``) writes release 2.1.1-160's under
+``build/v2.1.1-160/REVISION/handoff`` from the routed layout, each with a
+first line that names the make target, and the sign-off run compares the
+committed copies with the ones just built. Another ``RELEASE=...`` selects
+another release. The other views of releases 2.1-160 and 2.1.1-160 are
+built only, by ``make views``, under ``build/v2.1-160/REVISION``
+(``build/vRELEASE/REVISION`` for the earlier ones, ``build/REVISION`` for
+release 1.0). Releases 2.2-160 and 2.2.1-160 also commit both modes'
+constraints, and build the GDS, the final netlist and its extraction for
+the chip (see `Release 2.2.1-160`_ and `Release 2.2-160`_).
 
 .. list-table::
    :header-rows: 1

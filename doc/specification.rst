@@ -13,7 +13,9 @@ The block is delivered twice from one scan-inserted netlist: the base
 revision, and the shrink revision, whose outline loses a strip on the north
 edge. What you see at the ports and through the registers is specified in
 Fleurance-DCA interface, and this document does not repeat it. How the block
-fits into the chip is in Fleurance-DCA integration notes.
+fits into the chip is in Fleurance-DCA integration notes. Release 2.2.1-160
+lays out release 2.2-160's netlist a third time, as the tall revision, in
+an outline taller than wide (see `Tall revision`_).
 
 This document describes release 1.0. Release 1.1 changes two registers' inputs
 by a metal-only ECO of each revision, with spare gates; Fleurance-DCA release
@@ -755,6 +757,42 @@ A path between the clocks is timed over one clk_core period, 6.25 ns. The
 asynchronous reset inputs are bounded to half of it (3.125 ns), and the
 ``A_BIST_EN`` broadcast to a period less the setup uncertainty (6.04 ns).
 
+Tall revision paths
+~~~~~~~~~~~~~~~~~~~
+
+The tall revision keeps the 160 MHz budgets above, with its own wires. Its
+macro column spans 1,780 um, and the fence of `Tall revision`_ holds the
+selections beside the column at mid-height. The longest wire of a crossbar
+or of the memory test's compare runs from that fence to the far end of bank
+0's or bank 9's registers, about 1.9 mm, the length of `Crossbar paths`_.
+At 0.17 ns per 300 um of buffered wire it costs about 1.1 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, slow corner
+     - Wire
+     - First-order need
+     - Routed (run r36)
+     - Base revision (run r33)
+   * - Crossbar, writer's row selection to a bank's input register
+     - 1.9 mm
+     - 2.6 ns of 6.04 ns
+     - +0.059 ns
+     - +0.257 ns
+   * - Memory test, read-data register through the drain's selection and
+       the compare to the result registers
+     - 1.8 mm
+     - 3.9 ns of 6.04 ns, with about 1.4 ns for the 64-bit compare
+     - +0.094 ns
+     - +0.045 ns
+
+The routed figures are the layout's own path report by class, and lie far
+below the first-order needs because repair leaves these paths no faster
+than the clock asks, as `At 160 MHz`_ explains. Without the fence the
+drain's selection went to the foot of the column, next to the chip bus pins,
+and bank 9's registers lay about 2.3 mm from it (run r35).
+
 Clocks and resets
 -----------------
 
@@ -1299,6 +1337,169 @@ Metal1 only at the cells' pins. A macro blocks Metal1 to Metal4, so a signal
 crosses a macro row only on Metal5. No signal uses TopMetal1, and nothing uses
 TopMetal2. The routed base revision has 4.16 m of signal wire and no router
 violations (run r10).
+
+Tall revision
+~~~~~~~~~~~~~
+
+Release 2.2.1-160 places release 2.2-160's synthesized netlist, unchanged,
+in a third outline for a derivative chip whose slot is taller than it is
+wide. The descriptors arrive from the MAC scheduler at the north and the
+chip bus leaves for the TX combiner at the south, so the data flow runs from
+north to south. The layout swaps and stitches its own scan chains, as the
+base revision's does.
+
+The outline follows the rule of `Outline`_ with a ratio of 1.25, height
+over width, and the floorplan stops if the rounded core leaves 1.2 to 1.3:
+
+.. code-block:: text
+
+   A_core = A_cells / 0.44 + A_macros
+   W      = sqrt(A_core / 1.25), rounded to the 0.48 um site
+   H      = A_core / W,          rounded up to the 3.78 um row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tall revision
+     - Value
+   * - A_cells for the outline (release 2.2-160's outline script)
+     - 838,129 um2
+   * - A_core
+     - 2.837 mm2
+   * - Core
+     - 1,506.24 um (3,138 sites) by 1,886.22 um (499 rows), ratio 1.252
+   * - Die
+     - 1,526.40 um by 1,908.90 um, 2,913,745 um2 (goal 2,940,000)
+   * - Utilization of the revision's own scan netlist
+     - 43.89% (837,912 um2)
+
+Two macros side by side need 1,568.96 um, so the ten macros stand in one
+column against the east core edge, 721.76 um from the west edge. They are
+placed R0 or MX and never rotated: the grid joins each macro's upright
+Metal4 supply pins with east-west Metal5 stripes, which a rotated macro
+would turn parallel to its pins. The column holds five back-to-back pairs,
+each an R0 macro with its pins down under an MX macro with its pins up,
+4.36 um apart as in the other revisions. A pin edge therefore faces either
+a channel between two pairs, which two banks share, or a strip of 14 rows at
+the column's south or north end. Bank 0 stands at the south and bank 9 at
+the north. The four channels take the rows that the pairs and strips leave,
+38, 38, 38 and 37 rows from the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (y from the south core edge, um)
+     - Span
+     - Faced by
+   * - Strip ``channel_1``
+     - 0 to 52.92
+     - Bank 0
+   * - Banks 0 (R0) and 1 (MX)
+     - 52.92 to 294.84
+     -
+   * - ``channel_2``, 38 rows
+     - 294.84 to 438.48
+     - Banks 1 and 2
+   * - Banks 2 and 3
+     - 438.48 to 680.40
+     -
+   * - ``channel_3``, 38 rows
+     - 680.40 to 824.04
+     - Banks 3 and 4
+   * - Banks 4 and 5
+     - 824.04 to 1,065.96
+     -
+   * - ``channel_4``, 38 rows
+     - 1,065.96 to 1,209.60
+     - Banks 5 and 6
+   * - Banks 6 and 7
+     - 1,209.60 to 1,451.52
+     -
+   * - ``channel_5``, 37 rows
+     - 1,451.52 to 1,591.38
+     - Banks 7 and 8
+   * - Banks 8 and 9
+     - 1,591.38 to 1,833.30
+     -
+   * - Strip ``channel_6``
+     - 1,833.30 to 1,886.22
+     - Bank 9
+
+West of the column the logic region runs the core's height. The channel
+table, encoder and intake lie in its north third, under the descriptor
+pins. The accumulators, the writer's block buffer and the mapper fill the
+middle, and the drain's output registers and the chip bus skid lie at the
+south, next to the chip bus pins.
+
+Each bank's registers are fenced in eight rows beyond the halo along its
+macro's pin edge, as in the other revisions, and a soft blockage keeps
+placement out of the middle 68.04 um of each channel. The registers that
+reach every bank stand in a fence of their own, 120 um wide and 394.39 um
+high, beside the column at mid-height (x 596.96 to 716.96 um, y 745.91 to
+1,140.30 um from the core's corner): the drain's selection, read counters
+and beat issue, the writer's row selection, and the memory test with its
+compare. Their area, 23,663 um2 in 484 registers at the floorplan, fills
+half of the fence, and their logic is placed around it. With the selection
+at the south pins, the farthest bank register would lie about 2.5 mm away.
+In the fence, the routed layout's farthest bank register lies 1.85 mm from
+the centre of the drain's selection, 1.84 mm from the memory test's and
+1.88 mm from the writer's row selection, within the 1.9 mm of
+`Crossbar paths`_.
+
+Two arrangements were placed and compared (run r35). Pairs that face each
+other across five channels, with the column's ends flush with the core,
+put the middle channel's mouth at the selection fence. The banks' wires
+and the selections' fan-in then met in the same part of the logic region,
+global routing found 69 edges over capacity there and setup read −1.25 ns.
+The back-to-back pairs put the mouths at two fifths and three fifths of the
+height and left 10 edges over capacity and +0.045 ns, so the layout uses
+them.
+
+Every bank sends 146 wires into the logic region: 64 data, 8 address and an
+enable from the writer, 8 address and an enable from the drain, and 64 read
+data back. The memory test's broadcast adds 76 nets that reach every macro.
+A channel carries two banks, 368 wires, across its mouth on Metal3 and
+Metal5, which offer 684 tracks in 143.64 um, so they take 54%. A strip
+carries one bank, 222 wires in 252 tracks, and its wires may also leave
+over the column on Metal5.
+
+The clocks enter at the east edge in the mouth of ``channel_4``, the
+channel nearest mid-height, beside the resets, ``slot_strobe``,
+``test_mode`` and ``scan_en``. The tree's root crosses the channel, 784 um,
+to the logic region, so the clock arrives later than in the base revision
+(see Fleurance-DCA integration notes, section Release 2.2.1-160).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Placement
+   * - North
+     - 74
+     - Metal4
+     - Descriptors, over the logic region, 4.80 um apart
+   * - South
+     - 266
+     - Metal4
+     - Chip bus and sideband, under the logic region, 1.44 um apart
+   * - West
+     - 98
+     - Metal3
+     - AXI4-Lite at mid-height, in channel order from the south
+   * - East
+     - 23
+     - Metal3
+     - Clocks, resets, strobe, test mode and scan enable in ``channel_4``;
+       chains 0 and 1 in ``channel_2``, 2 and 3 in ``channel_3``, 4 and 5 in
+       ``channel_4``, 6 and 7 in ``channel_5``
+
+The macros close the east edge outside the channels, so every east pin
+stands in a channel's mouth. The scan chains are cut into slices from south
+to north, and each chain starts and ends at the east edge, near its pins.
+Signals use Metal2 to Metal5, as in the other revisions.
+
 
 Power grid and IR drop
 ----------------------

@@ -430,3 +430,27 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 952,917, 952,787
+   * - `r35 <r35_tall_floorplan.rst>`_
+     - fe997d8
+     - tall, two macro arrangements
+     - global route at placement: facing pairs against back-to-back pairs,
+       each with and without the selection fence; back-to-back pairs with
+       the fence taken
+     - +0.045 (global route)
+     - 0
+     -
+     - 10 edges, 13 tracks
+     -
+     -
+   * - `r36 <r36_tall_closing.rst>`_
+     - bf51874, 29d592a
+     - tall
+     - closing run of release 2.2.1-160: SIGNOFF PASS, own checks 9 of 9,
+       memory test power, gate duty, views against flat timing, memory test
+       from an unknown state, full rule deck (no marker)
+     - +0.101
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 945,036
