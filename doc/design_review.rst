@@ -1357,9 +1357,10 @@ release's record.
        drain's selection, 1.84 mm from the memory test and 1.88 mm from the
        writer's row selection. The specification's Tall revision paths give
        the crossbar and the compare with their wires.
-     - Run r35 (without the fence, 2.3 mm and the drain's selection at the
-       column's foot); run r36: crossbar +0.059 ns, memory test +0.094 ns
-       at the slow corner
+     - Run r35 (without the fence, 2.2 to 2.4 mm, with the drain's
+       selection in the south of the logic region); run r36: crossbar
+       +0.059 ns, memory test +0.094 ns at the slow corner, the drain's
+       read counters 1.92 mm from their farthest bank
    * - T2
      - The macro LEF allows R90, and a rotated macro turns its Metal4
        supply pins parallel to the grid's Metal5 stripes, which then never

@@ -1,6 +1,155 @@
 Fleurance-DCA release notes
 ===========================
 
+Release 2.2.1-160, tall revision of release 2.2-160
+---------------------------------------------------
+
+Release 2.2.1-160 lays out release 2.2-160's synthesized netlist a third
+time, as the tall revision, for a derivative chip whose slot puts the TX
+combiner to the south of the block and the MAC scheduler to the north. Its
+die is 1,526.40 um by 1,908.90 um, 2,913,745 um2 against a goal of
+2,940,000 um2. Function, registers, ID (0x0002_0020), ports, latency,
+throughput, port budgets and the 160 MHz clocks are release 2.2-160's, and
+release 2.2-160's base and shrink revisions stay as released. Run r36
+closed the tall revision on the layouts of commit bf51874 with the
+sign-off configuration of commit 29d592a. It gave SIGNOFF PASS for
+fleurance-tall-2.2.1-160 (32 passed, levels not applicable, record
+written), and the project's own checks of the layout passed, 9 of 9.
+The release commit is 659a5a9. Run r37, ``make signoff`` with the release
+bars on a fresh clone of it with HOME empty, took 88 minutes and gave
+SIGNOFF PASS for the tall revision (33 passed), passed every own and extra
+check, and rebuilt releases 1.0 to 2.2-160 byte for byte.
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline is 1.252 times as high as wide, and every pin stands on
+  another edge. The descriptors moved from the west edge to the north, the
+  chip bus and its sideband from the east to the south, AXI4-Lite from the
+  north to the west, and the clocks, resets, ``slot_strobe``, ``test_mode``,
+  ``scan_en`` and the scan chains from the south to the east, where they
+  stand in the mouths of the channels between the macros. Fleurance-DCA
+  integration notes, section Release 2.2.1-160, table the edges and the
+  position of every pin.
+- The clocks reach the registers later. ``clk_core`` arrives on average at
+  2.09 ns and ``cfg_clk`` at 2.15 ns at the slow corner, so your tree's
+  share is 0.91 ns and 0.85 ns, against 1.12 ns and 1.29 ns in release
+  2.2-160's base revision. The tree's root crosses ``channel_4``, 784 um,
+  from the east pins.
+- The scan chains are the tall revision's own: six of 1,167 flip-flops and
+  two of 1,166, stitched by location from south to north, with a buffer
+  beside each scan pin. The chip's scan patterns must be generated for them.
+- The tall revision holds 38 spare groups, named by its own regions
+  (``spare_logic_NN``, ``spare_channel_K_NN``, ``spare_cfg_NN``).
+- The LEF, the six Liberty views, the pin list and both modes' constraints
+  are committed under ``handoff/2.2.1-160/tall``. ``make RELEASE=2.2.1-160
+  handoff`` builds the GDS, the final netlist and the nominal extraction,
+  which ``make RELEASE=2.2.1-160 handoff-sums`` holds to the sums in
+  ``release221/handoff.sha256``.
+
+Other changes
+~~~~~~~~~~~~~
+
+- The floorplan stands the ten macros in one column of five back-to-back
+  pairs against the east core edge, R0 or MX, with four channels and a
+  strip at each end, and fences the selections beside the column at
+  mid-height (run r35, Fleurance-DCA design review rows T1 and T2).
+- Release 2.2-160's GDS, final netlists and extractions are no longer
+  committed under ``handoff/2.2-160``. ``make RELEASE=2.2-160 handoff``
+  builds them, and ``make RELEASE=2.2-160 handoff-sums`` compares them with
+  ``release22/handoff.sha256``, whose sums are those of the files removed.
+- ``signoff/pending`` lists release 2.2-160's routed-area miss for each
+  revision, under ``routed-area-2.2-160-base`` and
+  ``routed-area-2.2-160-shrink``.
+- Release 2.2.1-160 is the default release, and ``make signoff`` is its
+  release run. ``make tall-STEP`` runs one step of the tall revision from
+  any release.
+- CI runs release 2.2-160's checks and the tall revision's placed flow
+  (``tall-layout``, ``tall-equiv``, ``tall-early``,
+  ``tall-floorplan-check`` and ``tall-scan-shift-tall``). It took 313 to 348 s
+  after release 2.2-160 and 409 s with the tall revision's steps, 20 checks
+  passed (run r37's CI, beside the release run).
+
+Figures (run r36)
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tall
+     - Release 2.2-160, base (run r33)
+   * - Die area (goal)
+     - 2,913,745 um2 (2,940,000)
+     - 2,924,650 um2 (2,930,363)
+   * - Scan netlist, utilization
+     - 837,912 um2, 43.89%
+     - 837,948 um2, 43.71%
+   * - Routed standard cells
+     - 945,036 um2
+     - 952,917 um2
+   * - Setup / hold slack, worst mode and corner
+     - +0.101 / +0.066 ns
+     - +0.046 / +0.060 ns
+   * - ``clk_core`` mean arrival / largest insertion, slow corner
+     - 2.09 / 2.22 ns
+     - 1.88 / 1.99 ns
+   * - Power at the workload (budget 143 mW)
+     - 137.74 mW
+     - 138.53 mW
+   * - Static IR drop at the workload (goal 18 mV)
+     - 1.56 mV
+     - 1.79 mV
+   * - Power and IR drop during the memory test, one pass
+     - 32.86 mW, 0.82 mV
+     - 32.39 mW, 0.92 mV (run r34)
+   * - Views against flat timing, 10,512 pairs
+     - +2.5 / −4.9 ps
+     - +2.5 / −2.9 ps
+
+The tall revision has 46,211 placed cells and 4.24 m of wire, with no
+router violation, no marker of the release rule set and a passing LVS. The
+kit's full rule deck on its final GDS found no marker in 862 rules. The workload takes
+30,746 cycles, and the bench covers 100% of lines and 99.6% of branches and
+catches every mutant. The gate duty check passed 20 of 20 gates on the
+revision's copy of the sources, and the memory test from an unknown state
+passed 6 of 6 runs on the final netlist.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 2.2-160 stand, and none of its listed misses changes. The
+routed-area miss of its base and shrink revisions stays, and
+``signoff/pending`` now lists it for each revision. In addition:
+
+- The crossbar and the memory test's compare keep +0.059 ns and +0.094 ns
+  at the slow corner in the layout's path report, against +0.257 ns and
+  +0.045 ns in release 2.2-160's base revision, because the farthest bank
+  register lies 1.84 to 1.88 mm from the selections in the fence.
+- Measured from the placed centre of each group, the memory test, the
+  writer's row selection and the drain's read counters lie 0.11 to 0.22 mm
+  farther from their farthest bank register than in release 2.2-160's base
+  revision, and the read counters 1.92 mm from it, 0.02 mm beyond the
+  crossbar budget's 1.9 mm (run r36). Their paths meet with the slacks
+  above.
+- The chip bus keeps its budget of 3.6 ns on the assumption that the TX
+  combiner stands across a channel from the block's south edge, as it did
+  from the east edge.
+- The tall revision cannot stand in for the base or shrink revision, since
+  every pin has moved edge.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- The routed-area check, an own check of release 2.2-160's area recovery,
+  is not run on the tall revision.
+- No pin comparison. The tall revision has no second revision, and the
+  sign-off's frozen check holds its ports alone against the synthesized
+  netlist that it starts from.
+- Two further macro arrangements were not compared (run r35): a column
+  against the west edge, which would put the AXI4-Lite pins behind the
+  macros, and single macros with a channel each.
+
 Release 2.2-160, area recovery of the 160 MHz grade
 ---------------------------------------------------
 

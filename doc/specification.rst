@@ -790,8 +790,8 @@ At 0.17 ns per 300 um of buffered wire it costs about 1.1 ns.
 The routed figures are the layout's own path report by class, and lie far
 below the first-order needs because repair leaves these paths no faster
 than the clock asks, as `At 160 MHz`_ explains. Without the fence the
-drain's selection went to the foot of the column, next to the chip bus pins,
-and bank 9's registers lay about 2.3 mm from it (run r35).
+drain's selection went to the south end of the logic region, towards the
+chip bus pins, and bank 9's registers lay 2.2 to 2.4 mm from it (run r35).
 
 Clocks and resets
 -----------------
@@ -1439,12 +1439,13 @@ high, beside the column at mid-height (x 596.96 to 716.96 um, y 745.91 to
 1,140.30 um from the core's corner): the drain's selection, read counters
 and beat issue, the writer's row selection, and the memory test with its
 compare. Their area, 23,663 um2 in 484 registers at the floorplan, fills
-half of the fence, and their logic is placed around it. With the selection
-at the south pins, the farthest bank register would lie about 2.5 mm away.
-In the fence, the routed layout's farthest bank register lies 1.85 mm from
-the centre of the drain's selection, 1.84 mm from the memory test's and
-1.88 mm from the writer's row selection, within the 1.9 mm of
-`Crossbar paths`_.
+half of the fence, and their logic is placed around it. Without the fence
+the placer drew the drain's selection to the south end of the logic region,
+and bank 9's registers lay 2.2 to 2.4 mm away (run r35). In the fence, the
+routed layout's farthest bank register lies 1.85 mm from the centre of the
+drain's selection, 1.84 mm from the memory test's and 1.88 mm from the
+writer's row selection, within the 1.9 mm of `Crossbar paths`_, and
+1.92 mm from the drain's read counters (run r36).
 
 Two arrangements were placed and compared (run r35). Pairs that face each
 other across five channels, with the column's ends flush with the core,

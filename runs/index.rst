@@ -454,3 +454,16 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 945,036
+   * - `r37 <r37_release.rst>`_
+     - 659a5a9
+     - tall, releases 1.0 to 2.2-160
+     - release run of release 2.2.1-160: SIGNOFF PASS with the release
+       bars, own checks, views against flat timing, memory test from an
+       unknown state, hand-off sums, releases 1.0 to 2.2-160 rebuilt byte
+       for byte, earlier releases' function checks
+     - +0.101
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 945,036

@@ -64,9 +64,11 @@ registers), which is not part of the flow.
      - +0.26 ns
 
 Without the fence the placer drew the drain's selection towards the chip bus
-pins, to the foot of the column in both arrangements, so that bank 9's
-registers lay about 2.3 mm from it. The fence holds the selections at
-mid-height, where no bank register lies farther than 1.9 mm (see run r36).
+pins, to the lower part of the logic region in both arrangements (read off
+the placement's picture, between 150 and 700 um above the south core
+edge), so that bank 9's registers lay 2.2 to 2.4 mm from it. The fence
+holds the selections at mid-height, where the farthest bank register lies
+about 1.9 mm from them (see run r36).
 
 The facing arrangement puts its middle channel's mouth at mid-height, next
 to the fence. The two banks of that channel and the selections' fan-in then

@@ -8,7 +8,8 @@ chips in 32 lanes and sends them to the TX combiner, four chips per beat on a
 256-bit bus. It is a flat block on IHP SG13G2 with ten 256x64 SRAMs, running
 at 140 MHz or, in its 160 MHz grade, at 160 MHz, and it is delivered in a
 base outline and in a shrink outline that gives up a strip on the north
-edge.
+edge. Release 2.2.1-160 adds a tall outline, with the pins on other edges,
+for a derivative chip.
 
 ![Base revision, routed](doc/layout_base.png)
 
@@ -128,14 +129,41 @@ checks, rebuilt releases 1.0 to 2.1-160 byte for byte and release
 the committed hand-off files of release 2.2-160 byte for byte. The kit's
 full rule deck found no marker on either final GDS (run r33).
 
+Release 2.2.1-160 adds a third revision, tall, of release 2.2-160's
+synthesized netlist for a derivative chip whose slot puts the TX combiner to
+the south and the MAC scheduler to the north. Its outline is taller than
+wide, 1,526.40 x 1,908.90 um (2,913,745 um2 against a goal of
+2,940,000 um2), the ten macros stand in one column against the east edge,
+and every pin stands on another edge than in release 2.2-160. Function,
+registers, ID, ports, latency, throughput, port budgets and the 160 MHz
+clocks are release 2.2-160's, whose base and shrink revisions stay as
+released. Run r35 compared two macro arrangements at placement. Run r36
+closed the revision on the layouts of commit bf51874 with the sign-off
+configuration of commit 29d592a. It gave SIGNOFF PASS for
+fleurance-tall-2.2.1-160 (32 passed, levels not applicable, record
+written), and the own checks of the layout (9 of 9), the gate duty check
+(20 of 20 gates), the views' comparison with flat timing (10,512 pairs
+within +2.5 / -4.9 ps) and the memory test from an unknown state on the
+final netlist (6 of 6 runs) passed. The kit's full rule deck on the final
+GDS found no marker in 862 rules. The release commit is 659a5a9. Run r37,
+`make signoff` with the release bars on a fresh clone of it with HOME
+empty, in 88 minutes, gave SIGNOFF PASS for fleurance-tall-2.2.1-160 (33
+passed, levels not applicable), passed the own checks of the layout and
+all 20 extra steps, rebuilt releases 1.0 to 2.2-160 byte for byte with the
+committed views of releases 2.1.1-160 and 2.2-160, held release 2.2-160's
+GDS, netlists and extractions to their sums, and ran the earlier releases'
+function checks. Release 2.2-160's routed-area miss stands, listed for each
+revision in `signoff/pending`.
+
 The RTL of release 1.0 is frozen at commit 7d1c04c, and release 1.1's changes
 are patches in `eco/`, release 2.0's in `release2/`, the 160 MHz grade's
 in `grade160/`, release 2.1-160's in `release21/` and release 2.2-160's in
 `release22/`; release 2.1.1-160's view and comparison scripts are in
-`release211/`, which release 2.2-160 uses too. The release notes
-(doc/release_notes.rst) list what
-each release contains, its known limitations and what was not run. `runs/`
-keeps the record of every run that decided something.
+`release211/`, which release 2.2-160 uses too, and the tall revision's
+flow and check changes of release 2.2.1-160 are in `release221/`. The
+release notes (doc/release_notes.rst) list what each release contains,
+its known limitations and what was not run. `runs/` keeps the record of
+every run that decided something.
 
 ## Targets and results
 
@@ -296,25 +324,62 @@ release's die goals.
 
 ![Release 2.2-160, base revision, routed](doc/layout_2.2-160_base.png)
 
+### Release 2.2.1-160
+
+Figures of the tall revision by the sign-off and the own checks, on the
+layouts of commit bf51874. The targets are the 160 MHz grade's, its power
+budget and the tall revision's die goal.
+
+| Target | Limit | Tall | Run |
+|---|---|---|---|
+| Die area | 2,940,000 um2 at most | 2,913,745 um2 (1,526.40 x 1,908.90 um) | r36 |
+| Core height over width | 1.2 to 1.3 | 1.252 | r36 |
+| Utilization of the revision's own scan netlist | 43 to 44% | 43.89% (837,912 um2) | r36 |
+| Setup slack, clk_core at 6.25 ns, worst mode and corner | 0 ns or more | +0.101 ns (functional, slow) | r36 |
+| Hold slack | 0 ns or more | +0.066 ns (fast, both modes) | r36 |
+| Crossbar, memory test and SRAM read paths, slow corner | 0 ns or more | +0.059, +0.094, +0.386 ns | r36 |
+| Clock insertion, slow corner | 3.0 ns at most | 2.22 ns clk_core, 2.18 ns cfg_clk | r36 |
+| Registers from their clock's mean arrival, every corner | 0.3 ns at most | 0.15 ns | r36 |
+| Power at the workload | 143 mW at most | 137.74 mW | r36 |
+| Static IR drop at the workload, worst rail | 18 mV at most | 1.56 mV (0.13%) | r36 |
+| Power and IR during the memory test, one pass | 18 mV per rail | 32.86 mW, 0.82 mV | r36 |
+| Views against flat timing, 10,512 pairs | 10 ps | +2.5 / -4.9 ps, no listed miss | r36 |
+| Memory test from an unknown state, final netlist beside the RTL | equal cycles and results, nothing unknown | 6 of 6 runs | r36 |
+| Clock gate duty at the workload | `release22/gate_duty.txt` | 20 of 20 gates | r36 |
+| Router violations, DRC (release set) and LVS | no marker | 0, 0, LVS pass | r36 |
+| DRC with the kit's full rule deck | no marker | 0 markers, 862 rules | r36 |
+| Workload, 48 cells of 8 channels | 31,088 cycles | 30,746 cycles | r36 |
+| Line and branch coverage | 90% | 100%, 99.6% | r36 |
+| Mutants caught | 26 of 30, 14 of 20 | 100% | r36 |
+| Routed standard cells | | 945,036 um2, 46,211 cells, 4.24 m of wire | r36 |
+| Scan chains | | 8, six of 1,167 and two of 1,166 flip-flops | r36 |
+| Spare groups | | 38 | r36 |
+
+![Release 2.2.1-160, tall revision, routed](doc/layout_2.2.1-160_tall.png)
+
 ## Hand-off views
 
 Each revision's LEF abstract, Liberty views and pin list are committed under
 `handoff/REVISION` for release 1.0, and `handoff/RELEASE/REVISION` for the
-later ones (1.1, 2.0, 2.0-160, 2.1-160, 2.1.1-160 and 2.2-160), and the
-sign-off's rebuilt check holds them equal to the ones that the layout
-builds. Release 2.2-160 also hands off the GDS (`fleurance.gds.gz`, dates
-blanked), the final netlist (`fleurance.v.gz`), the nominal extraction
-(`fleurance.spef.gz`) and both modes' constraints (`fleurance_MODE.sdc`).
-Releases 2.1.1-160 and 2.2-160 have six Liberty views a revision, `fleurance_MODE_CORNER.lib` for
-the functional mode (`func`) and scan shift (`shift`); the earlier ones have
-one functional view per corner. The table's paths are release 1.0's; a later
+later ones (1.1, 2.0, 2.0-160, 2.1-160, 2.1.1-160, 2.2-160 and 2.2.1-160,
+whose one revision is `tall`), and the sign-off's rebuilt check holds them
+equal to the ones that the layout builds. Releases 2.2-160 and 2.2.1-160
+also commit both modes' constraints (`fleurance_MODE.sdc`), and build the
+GDS (`fleurance.gds.gz`, dates blanked), the final netlist
+(`fleurance.v.gz`) and the nominal extraction (`fleurance.spef.gz`) for the
+chip. These three are not committed. `make RELEASE=... handoff` writes
+them under `build/vRELEASE/REVISION/handoff`, and `make RELEASE=...
+handoff-sums` compares them with the sums in `release22/handoff.sha256`
+and `release221/handoff.sha256`. Releases 2.1.1-160 to 2.2.1-160 have six
+Liberty views a revision, `fleurance_MODE_CORNER.lib` for the functional
+mode (`func`) and scan shift (`shift`); the earlier ones have one
+functional view per corner. The table's paths are release 1.0's; a later
 release's views are built under `build/vRELEASE/REVISION` by the same
-targets with `RELEASE=...` (release 2.2-160, the default, builds all of
-them under `build/v2.2-160/REVISION`; release 2.1.1-160 builds its Liberty
+targets with `RELEASE=...` (release 2.2.1-160, the default, builds all of
+them under `build/v2.2.1-160/tall`; release 2.1.1-160 builds its Liberty
 views under `build/v2.1.1-160/REVISION` and takes the rest from release
-2.1-160's layouts in `build/v2.1-160/REVISION`). Before release 2.2-160 the
-other views are built only. Fleurance-DCA integration notes (doc/integration.rst)
-describe how to use them.
+2.1-160's layouts in `build/v2.1-160/REVISION`). Fleurance-DCA integration
+notes (doc/integration.rst) describe how to use them.
 
 | View | Committed | Built | Make target |
 |---|---|---|---|
@@ -329,10 +394,21 @@ describe how to use them.
 ## Open points
 
 - Release 2.2-160's routed area fell by 77.5% (base) and 83.1% (shrink) of
-  its scan netlist's fall, and `make routed-area` fails on both (a listed
-  miss): the mapper's single gain register saves 180 flip-flops whose place
-  the layout's buffer trees and the accumulate loop's repair partly take
-  (runs r32, r33). Its scan netlist fell by 3.13%, under the 3.5% aimed at.
+  its scan netlist's fall, and `make RELEASE=2.2-160 routed-area` fails on
+  both (a listed miss, which `signoff/pending` holds as
+  `routed-area-2.2-160-base` and `routed-area-2.2-160-shrink`). The
+  mapper's single gain register saves 180 flip-flops whose place the
+  layout's buffer trees and the accumulate loop's repair partly take (runs
+  r32, r33). Its scan netlist fell by 3.13%, under the 3.5% aimed at.
+
+- The tall revision of release 2.2.1-160 keeps +0.059 ns on the crossbar
+  and +0.094 ns on the memory test's compare at the slow corner (run r36),
+  with the farthest bank register 1.84 to 1.88 mm from the selections in
+  the fence. The chip's clock tree keeps a share of 0.91 ns (clk_core) and
+  0.85 ns (cfg_clk) at the slow corner, and every pin has moved edge, so a
+  chip takes the revision as a new block with its own scan patterns. The routed-area
+  check is not run on it, and it has no second revision to compare pins
+  with.
 
 - Memory test. Releases 1.0 and 1.1 have none. Release 2.0's March C- test
   covers the arrays, the read-data registers and the drain's selection. Its
@@ -373,10 +449,13 @@ describe how to use them.
 
 ## Using the repository
 
-Every target builds release 2.2-160 unless `RELEASE=1.0`, `RELEASE=1.1`,
-`RELEASE=2.0`, `RELEASE=2.0-160`, `RELEASE=2.1-160` or `RELEASE=2.1.1-160`
-is given. The sources of each
-release are kept in this checkout:
+Every target builds the tall revision of release 2.2.1-160 unless
+`RELEASE=1.0`, `RELEASE=1.1`, `RELEASE=2.0`, `RELEASE=2.0-160`,
+`RELEASE=2.1-160`, `RELEASE=2.1.1-160` or `RELEASE=2.2-160` is given.
+Release 2.2.1-160 has the tall revision alone, so `REVISION=base` and
+`REVISION=shrink` need an earlier release. `make tall-STEP` (for example
+`make tall-layout`) runs a step of the tall revision whatever release is
+given. The sources of each release are kept in this checkout:
 
 | Release | Sources | Built under |
 |---|---|---|
@@ -387,14 +466,17 @@ release are kept in this checkout:
 | 2.1-160 | Release 2.0-160's, with the RTL and flow patches of `release21/` applied to a copy | `build/v2.1-160/` |
 | 2.1.1-160 | Release 2.1-160's, unchanged; the view and comparison scripts of `release211/` | `build/v2.1-160/`, views and comparison in `build/v2.1.1-160/` |
 | 2.2-160 | Release 2.1-160's, with the RTL and flow patches of `release22/` applied to a copy; release 2.1.1-160's view and comparison scripts | `build/v2.2-160/` |
+| 2.2.1-160 | Release 2.2-160's sources and synthesized netlist, copied, with the flow patch, floorplan script and check of `release221/`; release 2.2-160's view rules | `build/v2.2.1-160/`, synthesis in `build/v2.2-160/synth/` |
 
 The sources of releases 1.0, 1.1, 2.0, 2.0-160 and 2.1-160 are not changed
 by later commits, so each release rebuilds byte for byte from this checkout,
-and `make releases-rebuilt` compares their routed DEFs and GDS with the
-checksums of their release runs in `release22/releases.sha256`
-(`release211/`, `release21/`, `grade160/` and `release2/releases.sha256` for
-the earlier release runs), and builds release 2.1.1-160's views again and
-compares them with the committed ones.
+and `make releases-rebuilt` compares the routed DEFs and GDS of releases
+1.0 to 2.2-160 with the checksums of their release runs in
+`release221/releases.sha256` (`release22/`, `release211/`, `release21/`,
+`grade160/` and `release2/releases.sha256` for the earlier release runs).
+It also builds the committed views of releases 2.1.1-160 and 2.2-160
+again and compares them with the committed ones, and compares release
+2.2-160's GDS, netlists and extractions with their sums.
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on the RTL
@@ -405,25 +487,30 @@ against its constraints, the memory test from an unknown state on the RTL,
 and for release 2.2-160 synthesis, the outline, the layout of the base
 revision through placement, equivalence of the placed netlist with the RTL, the
 early sign-off of the placed layout, the floorplan and scan check, the
-four-state reset check and the scan shift simulation. It also checks the
+four-state reset check and the scan shift simulation. For the tall revision
+of release 2.2.1-160 it runs the layout through placement, equivalence of
+the placed netlist with the RTL, the early sign-off, the floorplan check and
+the scan shift through the tall revision's own chains. It also checks the
 slot-buffer macro's map, read from the kit's netlist and layout, against
 the memory test's checkerboard. It ends with a line `N passed, N failed`
 and takes a few minutes.
 
-`make signoff` builds both revisions of release 2.2-160 from a clean
-checkout to GDS and the hand-off views, runs the sign-off command on each,
-runs the project's own checks of the routed layouts and compares the pins of
-the two revisions. It then runs the routed-area check, the power and IR
-checks with the memory test as the workload, the gate duty check, the
-comparison of the views with flat timing and the memory test from an unknown
-state on both revisions, the period check, rebuilds the routed DEFs and GDS
-of releases 1.0, 1.1, 2.0, 2.0-160 and 2.1-160 and compares their
-checksums, builds release 2.1.1-160's views again, and runs the earlier
-releases' function checks, lane benches and unit checks that CI leaves out.
-`make signoff RELEASE=2.1.1-160`, `RELEASE=2.1-160`, `RELEASE=2.0-160`, `RELEASE=2.0`,
-`RELEASE=1.1` and `RELEASE=1.0` build and judge an earlier release; release 1.1's
-ECO stages (`eco/rewire.tcl` and `eco/reroute.tcl`) start from the routed
-release 1.0 databases.
+`make signoff` builds the tall revision of release 2.2.1-160 from a clean
+checkout to GDS and the hand-off views, runs the sign-off command on it and
+runs the project's own checks of the routed layout. It then runs the power
+and IR checks with the memory test as the workload, the gate duty check,
+the comparison of the views with flat timing, the memory test from an
+unknown state, the hand-off sums and the period check. It rebuilds the
+routed DEFs and GDS of releases 1.0 to 2.2-160 and compares their
+checksums, builds the committed views of releases 2.1.1-160 and 2.2-160
+again, compares release 2.2-160's GDS, netlists and extractions with their
+sums, and runs the earlier releases' function checks, lane benches and unit
+checks that CI leaves out, release 2.2-160's included.
+`make signoff RELEASE=2.2-160`, `RELEASE=2.1.1-160`, `RELEASE=2.1-160`,
+`RELEASE=2.0-160`, `RELEASE=2.0`, `RELEASE=1.1` and `RELEASE=1.0` build and
+judge an earlier release. Release 2.2-160's run also holds the routed-area
+check, and release 1.1's ECO stages (`eco/rewire.tcl` and
+`eco/reroute.tcl`) start from the routed release 1.0 databases.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and
 `make signoff-full-deck REVISION=...` runs the kit's full design rule deck.
 Every result lies below `build/`, and a step is redone when the content of its
@@ -433,28 +520,31 @@ start-up without it (runs r14 and r15).
 
 | Target | What it builds or checks |
 |---|---|
-| `make synth` | Netlist at `build/v2.2-160/synth/fleurance.v` |
-| `make layout REVISION=base` | The outline's scan netlist area in `build/v2.2-160/outline/`, stages through placement in `build/v2.2-160/base/`, and the scan netlist |
-| `make views REVISION=base` | Routed layout, GDS, LEF, Liberty per corner and per mode and corner, netlist, SPEF, SDC and pin list in `build/v2.2-160/base/views/` |
-| `make handoff REVISION=base` | LEF, Liberty per mode and corner, pin list, GDS, netlist, extraction and constraints with their titles in `build/v2.2-160/base/handoff/` |
-| `make view-compare REVISION=base` | The views against flat timing in a harness, both modes, every corner, two contexts; report in `build/v2.2-160/base/compare/` |
-| `make routed-area REVISION=base` | The routed standard-cell area against the scan netlist's fall from release 2.1-160 |
-| `make area-breakdown REVISION=base` | Area by unit and cell class with each unit's setup slack at placement, in `build/v2.2-160/base/area/` (`AREA_FOLDER=build/v2.1-160` for release 2.1-160) |
+| `make synth` | Release 2.2-160's netlist at `build/v2.2-160/synth/fleurance.v`, which the tall revision copies to `build/v2.2.1-160/synth/` |
+| `make layout` | The outline's scan netlist area in `build/v2.2.1-160/outline/`, the tall revision's stages through placement in `build/v2.2.1-160/tall/`, and its scan netlist (`RELEASE=2.2-160 REVISION=base` for release 2.2-160's base revision) |
+| `make views` | Routed layout, GDS, LEF, Liberty per corner and per mode and corner, netlist, SPEF, SDC and pin list in `build/v2.2.1-160/tall/views/` |
+| `make handoff` | LEF, Liberty per mode and corner, pin list, GDS, netlist, extraction and constraints with their titles in `build/v2.2.1-160/tall/handoff/` |
+| `make handoff-sums` | The built GDS, netlist and extraction against `release221/handoff.sha256` (`RELEASE=2.2-160`: `release22/handoff.sha256`) |
+| `make view-compare` | The views against flat timing in a harness, both modes, every corner, two contexts; report in `build/v2.2.1-160/tall/compare/` |
+| `make scan-shift-tall` | Scan shift simulation through the tall revision's own chains, on its scan netlist |
+| `make tall-STEP` | A step of the tall revision from any release, for example `make tall-layout` or `make tall-floorplan-check` |
+| `make RELEASE=2.2-160 routed-area REVISION=base` | The routed standard-cell area against the scan netlist's fall from release 2.1-160 |
+| `make RELEASE=2.2-160 area-breakdown REVISION=base` | Area by unit and cell class with each unit's setup slack at placement, in `build/v2.2-160/base/area/` (`AREA_FOLDER=build/v2.1-160` for release 2.1-160) |
 | `make units-2.2-160` | Release 2.2-160's mapper, drain and writer beside release 2.1-160's, every output in every cycle |
-| `make pin-table` | The integration notes' table of every pin in releases 2.1-160 and 2.2-160 |
-| `make committed-view-compare COMMITTED_RELEASE=1.0 REVISION=base` | An earlier release's committed functional views against its flat timing, as a record |
-| `make mbist-xcheck-final REVISION=base` | The memory test from an unknown state on the final netlist beside the RTL, clean and with a planted fault |
+| `make pin-table` | The integration notes' table of every pin of the tall revision with its edge in release 2.2-160, in `doc/pins_2.2.1-160.rst` (`RELEASE=2.2-160` for the table of releases 2.1-160 and 2.2-160) |
+| `make RELEASE=2.1.1-160 committed-view-compare COMMITTED_RELEASE=1.0 REVISION=base` | An earlier release's committed functional views against its flat timing, as a record |
+| `make mbist-xcheck-final` | The memory test from an unknown state on the final netlist beside the RTL, clean and with a planted fault |
 | `make period-check` | Every release's design description against its constraints' clock periods and its benches' |
-| `make path-report REVISION=base` | Worst paths and the worst endpoint of each class, both modes at every corner, in `build/v2.2-160/base/reports/` |
+| `make path-report` | Worst paths and the worst endpoint of each class, both modes at every corner, in `build/v2.2.1-160/tall/reports/` |
 | `make RELEASE=2.0 broadcast-picture REVISION=base` | Picture of release 2.0's memory test broadcast nets in `doc/broadcast_base.png` |
-| `make mbist-power REVISION=base` | Power and IR with the memory test as the workload |
-| `make idle-power REVISION=base` | Power with the core idle, over the register run, which sends no cell |
-| `make gate-slack REVISION=base` | Setup and hold slack at every clock gate's enable, in `build/v2.2-160/base/reports/` |
+| `make mbist-power` | Power and IR with the memory test as the workload |
+| `make RELEASE=2.2-160 idle-power REVISION=base` | Power with the core idle, over the register run, which sends no cell |
+| `make RELEASE=2.2-160 gate-slack REVISION=base` | Setup and hold slack at every clock gate's enable, in `build/v2.2-160/base/reports/` |
 | `make units` | Release 2.1-160's bank (with the writer) and drain beside release 2.0-160's; `make unit-bank-strict` also compares A_DIN on reads and fails |
-| `make gate-duty` | Each clock gate's share of clock edges at the workload, and the flip-flops behind it, on release 2.2-160's netlist |
+| `make gate-duty` | Each clock gate's share of clock edges at the workload, and the flip-flops behind it, on the tall revision's copy of release 2.2-160's netlist (`RELEASE=2.2-160` for release 2.2-160's own) |
 | `make RELEASE=2.1-160 equiv-units` | The units gated on their own load conditions, proved equal to release 2.0-160's |
-| `make signoff` | Both revisions of release 2.2-160, sign-off and own checks, the checksums of releases 1.0 to 2.1-160 and the earlier releases' function checks |
-| `make signoff RELEASE=2.1.1-160`, `2.1-160`, `2.0-160`, `2.0`, `1.1`, `1.0` | Both revisions of an earlier release, sign-off and own checks |
+| `make signoff` | The tall revision of release 2.2.1-160, sign-off and own checks, its extra checks, the checksums of releases 1.0 to 2.2-160 and the earlier releases' function checks |
+| `make signoff RELEASE=2.2-160`, `2.1.1-160`, `2.1-160`, `2.0-160`, `2.0`, `1.1`, `1.0` | Both revisions of an earlier release, sign-off and own checks |
 | `make RELEASE=1.0 views REVISION=base` | Release 1.0's layout and views in `build/base/` |
 | `make RELEASE=1.1 views REVISION=base` | The release 1.1 ECO and its views in `build/v1.1/base/` |
 | `make RELEASE=1.1 eco-paths REVISION=base` | Worst paths through the rewired spare gates |
@@ -520,6 +610,7 @@ all six passed with the same latency and workload.
 | `release21/` | Release 2.1-160: RTL and flow patches, the flow's gate slack report, faults of the gates, design description, make include and the checksums of releases 1.0, 1.1, 2.0 and 2.0-160 |
 | `release211/` | Release 2.1.1-160: the views' scripts per mode and corner, the comparison with flat timing, make include and the checksums of releases 1.0 to 2.1-160 |
 | `release22/` | Release 2.2-160: RTL and flow patches, the area, outline, routed-area, pin-table and hand-off scripts, unit benches beside release 2.1-160's units, the fault of the mapper, design description, gate duty table, the routed-area check's reference figures, make include and the checksums of releases 1.0 to 2.1-160 |
+| `release221/` | Release 2.2.1-160: the tall revision's flow patch and floorplan script, its pin-table script, design description, faults, make include, the hand-off files' sums and the checksums of releases 1.0 to 2.2-160 |
 | `checks/` | Own checks: floorplan and scan targets, clocks, utilization, pins, TopMetal2, scan shift, reset, unit benches and clock gate duty of release 2.1-160, and the power breakdown by class and unit |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, integration notes, design review, release notes and the plans of each release |
