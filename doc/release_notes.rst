@@ -67,8 +67,9 @@ Other changes
 - CI runs release 2.2-160's checks and the tall revision's placed flow
   (``tall-layout``, ``tall-equiv``, ``tall-early``,
   ``tall-floorplan-check`` and ``tall-scan-shift-tall``). It took 313 to 348 s
-  after release 2.2-160 and 409 s with the tall revision's steps, 20 checks
-  passed (run r37's CI, beside the release run).
+  after release 2.2-160 and, with the tall revision's steps, 409 s beside
+  the release run r37 and 508 s alone on commit b9cb104, 20 checks passed
+  each time.
 
 Figures (run r36)
 ~~~~~~~~~~~~~~~~~
