@@ -602,8 +602,8 @@ corner unless the row says otherwise. Bench runs are those of the release
      - medium
      - Not taken. ``scan_en`` is 1 only with ``test_mode`` at 1 in this block's
        scan protocol (Fleurance-DCA interface, section Test mode), and the
-       owner's requirement names ``test_mode`` as the gate. The interface now
-       asks for ``rst_core_n`` before ``test_mode`` falls after a scan test.
+       owner's requirement names ``test_mode`` as the gate. The interface
+       gives the reset sequence that leaves test mode after a scan test.
      - ``test=mbist,sram_faults``: ``test_mode`` raised mid-pass, with the
        core reset applied in test mode, and no macro edge may see A_BIST_EN
        or A_BIST_MEN high; the case fails with the bank's gating taken out.

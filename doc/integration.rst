@@ -191,7 +191,12 @@ released at any time, alone or together. Each is synchronized inside the block
 to its own clock, and each has a minimum length, given with its effect in
 Fleurance-DCA interface, section Resets. In test mode the synchronizers are
 bypassed and the reset ports drive the flops' resets directly, so hold both
-ports high during shift.
+ports high during shift. To leave test mode, follow Fleurance-DCA interface,
+section Test mode.
+
+In a two-state simulation, run both clocks with both resets high for at least
+8 ``cfg_clk`` cycles before the first reset, so that each domain reset falls
+with a clock edge.
 
 Supply and IR drop
 ------------------
@@ -360,8 +365,9 @@ internal port select, which functional traffic alone exercises.
 
 The test must not overlap a scan test. ``test_mode`` holds the macros' test
 ports off, whatever the controller's flip-flops hold, and these flip-flops
-are on the scan chains. After a scan test, apply ``rst_core_n`` before
-``test_mode`` falls, so that the controller starts from its reset state.
+are on the scan chains. After a scan test, leave test mode with both resets
+applied as Fleurance-DCA interface, section Test mode, gives, so that the
+controller starts from its reset state.
 
 Each macro's read data passes through a scan register, whose capture value
 the scan patterns cannot control, so your pattern generator must treat it as

@@ -220,9 +220,10 @@ A descriptor opens its cell when no cell is open. A cell is closed by:
 
 After the slot strobe has closed an open cell, the remaining descriptors of
 that cell are dropped and counted in ERR_DESC, up to and including the next one
-with the last bit set. A descriptor for another cell ends this and is taken
-normally. A descriptor accepted at the same ``clk_core`` edge at which
-``slot_strobe`` is sampled high belongs to the new slot: the strobe acts first.
+with the last bit set. A descriptor that opens another cell ends this and is
+taken normally. A descriptor that opens no cell, and a later strobe, do not. A
+descriptor accepted at the same ``clk_core`` edge at which ``slot_strobe`` is
+sampled high belongs to the new slot: the strobe acts first.
 
 Each cell is sent once, with the channels it has when it closes. A cell that
 closes with no channel, for example one whose only descriptor is of the empty
@@ -287,12 +288,12 @@ Stopping and starting
 The core runs while it is active. It becomes active at a slot strobe while
 CTRL.enable is 1, and it stops when CTRL.enable is 0 or after a ``clk_core``
 reset. When it stops, the cell being swept is finished and sent, and the open
-cell and any closed cell waiting to be swept are discarded. The dropping of
-the remaining descriptors of a cell that a strobe closed ends as well. While
-it is stopped, descriptors are
-accepted, dropped and counted in ERR_DESC, so that the scheduler is never
-blocked and can see what it sent in vain. Cells from before the stop are
-therefore never sent later.
+cell and any closed cell waiting to be swept are discarded. Strobes that wait
+in the intake stay in place, and strobes that no descriptor separates act as
+one. The dropping of the remaining descriptors of a cell that a strobe closed
+ends as well. While it is stopped, descriptors are accepted, dropped and
+counted in ERR_DESC, so that the scheduler is never blocked and can see what it
+sent in vain. Cells from before the stop are therefore never sent later.
 
 The edges are exact. For a strobe sampled at edge P, the core is active after
 edge P + 1 if CTRL.enable holds 1 after edge P, that is, if it was written to 1
@@ -312,9 +313,11 @@ sampled at edge P at edge P + 1, and takes no descriptor at that edge while the
 core is stopped:
 
 * A strobe at P that starts the core. A descriptor taken at edge P or earlier
-  is dropped and counted. None is taken at edge P + 1. From edge P + 2 on,
-  descriptors are handled as usual, so one accepted at edge P, which belongs
-  to the new slot, is taken at P + 2 and handled as usual.
+  is dropped and counted. None is taken at edge P + 1, except a descriptor
+  accepted before edge P that still waits, which is taken then, dropped and
+  counted. From edge P + 2 on, descriptors are handled as usual, so one
+  accepted at edge P, which belongs to the new slot, is taken at P + 2 and
+  handled as usual.
 * A strobe at P while the core stays stopped. None is taken at edge P + 1, or
   at the later edge at which the strobe is placed behind descriptors accepted
   before it. The waiting descriptor is taken one edge later, dropped and
@@ -435,12 +438,16 @@ Registers
 The registers are reached over AXI4-Lite on ``cfg_clk``. Address bits 1:0 are
 ignored. A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are
 both high, at one edge for both channels, and its response follows one cycle
-later. A read's data follows one cycle after its address is accepted. Until its
-response is taken, no further access of the same kind is accepted. Every
-response is OKAY. Unmapped addresses read 0 and ignore writes. Byte strobes
-apply to CTRL, CELL_ENABLE and MBIST_CTRL. The table gives release 2.0's
-register map. Releases 1.0 and 1.1 have no memory test registers, and their
-ID differs as the table says.
+later. ``s_axi_awready`` and ``s_axi_wready`` rise for one cycle after an edge
+at which both valids are high and no write response waits, so a write is
+accepted one ``cfg_clk`` cycle after both valids are first high together.
+``s_axi_arready`` is high whenever no read response waits. A read's data
+follows one cycle after its address is accepted. Until its response is taken,
+no further access of the same kind is accepted. Every response is OKAY.
+Unmapped addresses read 0 and ignore writes. Bits that the table does not name
+read 0 and ignore writes. Byte strobes apply to CTRL, CELL_ENABLE and
+MBIST_CTRL. The table gives release 2.0's register map. Releases 1.0 and 1.1
+have no memory test registers, and their ID differs as the table says.
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +525,10 @@ The error counters live in the ``clk_core`` domain and increment by at most one
 per cycle. A write to a counter clears it at the first ``clk_core`` edge after
 the ``cfg_clk`` edge that accepts the write. An error counted at that same edge
 leaves the counter at 1. A counter holds at 0xFFFF. A read accepted at edge R
-returns the value that the counter holds after ``clk_core`` edge R - 1.
+returns the value that the counter holds after ``clk_core`` edge R - 1. A
+STATUS read accepted at edge R returns bit 0 as after ``clk_core`` edge R - 1
+and bit 1 as after edge R - 2, and a cell counts as being sent up to the edge
+after its last beat.
 
 Memory test
 -----------
@@ -637,14 +647,15 @@ during a test are dropped and counted in ERR_DESC as for any stopped core.
 CTRL writes are taken as usual. If CTRL.enable is 1 when BUSY falls, the
 next strobe that reaches the core starts it.
 
-A ``clk_core`` reset ends a test at once and clears its results. A
-``cfg_clk`` reset aborts it. Let R be the ``clk_core`` edge of the
-``cfg_clk`` edge at which the readies fall. The reset acts as an ABORT seen
-at R and at every later edge until the registers leave reset: no operation
-is registered from R on, BUSY falls after R + 3 with DONE and ABORTED set,
-and a START seen from R on is refused. A START seen at R - 1 is accepted and
-aborted at R, before any operation. The registers are reset four
-``cfg_clk`` edges after R, and the results, which live in the ``clk_core``
+A ``clk_core`` reset ends a test at once and clears its results. A START or
+ABORT seen while the ``clk_core`` registers are in reset is lost: no test
+starts and nothing is refused. A ``cfg_clk`` reset aborts it. Let R be the
+``clk_core`` edge of the ``cfg_clk`` edge at which the readies fall. The reset
+acts as an ABORT seen at R and at every later edge until the registers leave
+reset: no operation is registered from R on, BUSY falls after R + 3 with DONE
+and ABORTED set, and a START seen from R on is refused. A START seen at R - 1
+is accepted and aborted at R, before any operation. The registers are reset
+four ``cfg_clk`` edges after R, and the results, which live in the ``clk_core``
 domain, are kept.
 
 What the test finds
@@ -687,7 +698,7 @@ Where requests meet
    * - Slot strobe while the core is active and busy
      - Sampled at edge P, the strobe is counted in ERR_OVERRUN if a cell is
        open, closed or being swept after edge P, or if a cell's last beat is
-       accepted at edge P or later
+       accepted at edge P or later. The count is seen after edge P + 2
    * - Slot strobe during a sweep
      - The sweep goes on. An open cell is closed, and ERR_OVERRUN counts the
        strobe
@@ -770,7 +781,10 @@ the scan clock. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and
 have lengths within one flip-flop of each other. The slot buffer's memories are
 not written while ``scan_en`` is 1, and they are not in the scan chains. In
 release 2.0, ``test_mode`` also holds the memories' test ports off, whatever
-the memory test's flip-flops hold, and these flip-flops are on the chains.
-After a scan test, reset the block with ``rst_core_n`` before ``test_mode``
-falls, so that the memory test starts from its reset state. The memories
-themselves are tested by the memory test (see `Memory test`_).
+the memory test's flip-flops hold, and these flip-flops are on the chains. To
+leave test mode, hold ``rst_core_n`` and ``rst_cfg_n`` low with both clocks
+running and ``scan_en`` at 0 for at least 5 ``clk_core`` and 8 ``cfg_clk``
+edges before ``test_mode`` falls, and keep them low for at least their minimum
+lengths after it, so that both domains, the memory test included, leave reset
+at a clock edge and from their reset state. The memories themselves are tested
+by the memory test (see `Memory test`_).

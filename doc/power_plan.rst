@@ -307,8 +307,9 @@ checker, the gate taken as a load enable and ``scan_en`` held low.
      - ``fill_close && active``
      - Registers, one gate
 
-Every gate in front of registers with an asynchronous reset also opens
-while its unit's reset is applied (``|| !rst_n``). The registers then see
+Every gate of this table in front of registers with an asynchronous reset
+also opens while its unit's reset is applied (``|| !rst_n``). The gates of
+the memory test's first-failure log and the drain's output register do not. The registers then see
 clock edges during reset, as they did on the free clock. Without this, a
 two-state simulation in which the reset starts low never applies it: the
 sign-off's bench read the configuration registers as zero after reset and

@@ -620,8 +620,9 @@ adds. In addition:
   macro's output starts the pass at 0, as a full pass leaves it. The bench
   checks this for its own cases only.
 - No simulation shifts with ``test_mode`` at 0 and ``scan_en`` at 1, which
-  the scan protocol never uses. After a scan test the chip must apply
-  ``rst_core_n`` before ``test_mode`` falls.
+  the scan protocol never uses. After a scan test the chip must leave test
+  mode with both resets applied, as Fleurance-DCA interface, section Test
+  mode, gives.
 - At LANES = 16, release 2.0 is simulated at RTL only (``make
   bench-lanes16-2.0``: smoke, latency, traffic, workload, registers and the
   memory test with planted faults, all passing), and not laid out.
