@@ -568,9 +568,12 @@ Synthesis adds inverters and small gates, so about 33,000 cells were expected.
 With scan flops of 63.5 um2 (``sg13g2_sdfrbpq_1``) and other cells of about
 12 um2, the 28,500 cells of the table take 0.81 mm2 and 33,000 cells take
 0.87 mm2. The first floorplan used 0.81 mm2 until the scan netlist gave the
-real figure. The reset and ``scan_en`` trees (about 1,300 buffers each at
-fanout 8), the clock trees and the hold cells are added in the layout and are
-not part of that figure.
+real figure. The ``scan_en`` tree (about 1,300 buffers at fanout 8), the reset
+trees, the clock trees and the hold cells are added in the layout and are not
+part of that figure. The routed layouts of releases 2.2-160 and 2.2.1-160 have
+1,611 to 1,632 buffers and inverters in the ``scan_en`` tree, and 156 to 204
+buffers in the ``clk_core`` reset tree and 19 to 22 in the ``cfg_clk`` one (run
+r38, see `Resets`_).
 
 Synthesis came out above the estimate. The kit has no full-adder cell, so each
 16-bit lane component costs about 97 cells, and the drain carries a second
@@ -880,9 +883,37 @@ a pending AXI response can still be taken. The edges, the minimum lengths and
 what each reset alone does are given in Fleurance-DCA interface, section
 Resets.
 
-The domain reset is a register output. It reaches the asynchronous reset pins
-of about 9,000 flops (``clk_core``) through a buffer tree of five levels at
-fanout 8, and its release is timed as a recovery check within one cycle.
+The domain reset is a register output. It passes the test-mode multiplexer and
+reaches the asynchronous reset pins of 479 flip-flops (``clk_core``) or 108
+(``cfg_clk``). The other 8,747 of the synthesized netlist's 9,334 flip-flops
+have no reset. The layout builds each reset's buffer tree for fanout 8, slew
+and timing, and its release is timed as a recovery check within one cycle. In
+the routed layouts (run r38) the trees have these buffers, and each flip-flop
+sits this many buffers from the multiplexer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``clk_core`` buffers
+     - ``clk_core`` depth
+     - ``cfg_clk`` buffers
+     - ``cfg_clk`` depth
+   * - Release 2.2-160, base
+     - 156
+     - 7 to 25
+     - 22
+     - 1 to 5
+   * - Release 2.2-160, shrink
+     - 169
+     - 2 to 28
+     - 21
+     - 2 to 5
+   * - Release 2.2.1-160, tall
+     - 204
+     - 3 to 30
+     - 19
+     - 2 to 4
 
 In test mode (``test_mode`` at 1) each ``reset_sync`` is bypassed, so the reset
 port drives the flops' resets directly. In ``func``, ``scan_en`` and

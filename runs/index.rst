@@ -467,3 +467,15 @@ fill. The record of each run gives the reports and the change that followed.
      - 0
      - 0
      - 945,036
+   * - `r38 <r38_reset_trees.rst>`_
+     - bc4a51a
+     - base, shrink, tall
+     - reset and scan-enable trees counted in the synthesized netlist and the
+       routed layouts of releases 2.2-160 and 2.2.1-160, for the
+       specification
+     -
+     -
+     -
+     -
+     -
+     -
